@@ -1,0 +1,193 @@
+Aphidel-HS integration notes
+============================
+
+Aphidel-HS is delivered as one hard block, ``aphidel_hs``, of 920 x 184 um
+with eight ``tag_bank`` partitions inside. It is placed in the strip between
+the core cluster to the south and the d2d controller to the north, with its
+long edges horizontal. Ports and registers are specified in the interface
+specification, and the floorplan and budgets in the plan.
+
+Clocks
+------
+
+``clk`` is the 1.0 GHz core clock and enters at the south edge of the head.
+In scan shift it runs at 100 MHz.
+
+The AXI4-Lite ports are timed on ``cfg_clk``, a gated copy of ``clk`` made
+inside the slice that rises with every second rising edge of ``clk``. The
+slice learns which edges from ``cfg_clk_phase``, and ``cfg_clk`` rises two
+``clk`` cycles after each cycle in which the phase is high. The system must therefore drive
+``cfg_clk_phase`` high in each ``clk`` cycle that begins with a rising edge of
+its 500 MHz configuration clock. Two cycles later is again such an edge, so
+the two clocks line up. ``cfg_clk_phase`` should come from a flop on ``clk``
+in the system's clock divider (its input budget is 500 ps on ``clk``), and
+the 500 MHz clock must come from the same source as ``clk``, with its rising
+edges on rising edges of ``clk``. The AXI master runs on that clock, with a
+budget of 900 ps at the AXI ports.
+
+``cfg_clk_phase`` must keep toggling while the slice is in reset, because the
+configuration reset is released on ``cfg_clk``.
+
+Resets
+------
+
+The two resets are active low, asserted asynchronously and released through
+synchronisers inside the slice. Either may be pulsed alone at any time. Their
+release must come with ``clk`` running (and, for ``cfg_rst_n``,
+``cfg_clk_phase`` toggling).
+
+=============  ===============================================  ==========================
+Reset          Effect                                           Slice ready again
+=============  ===============================================  ==========================
+``rst_n``      drops all mesh and d2d traffic, clears the       after the tag sweep and the
+               core-domain registers, sweeps the tags and       flush of the eight dies,
+               flushes the eight dies                           about 300 cycles with a
+                                                                32-cycle round trip
+``cfg_rst_n``  ends AXI transfers, nothing else                 a few ``cfg_clk`` cycles
+                                                                after the release
+=============  ===============================================  ==========================
+
+A suitable power-up sequence is:
+
+1. Start ``clk`` and ``cfg_clk_phase`` with both resets asserted.
+2. Release the d2d controller's link logic and ``rst_n`` together, and
+   ``cfg_rst_n`` at any time.
+3. Wait for ``mesh_req_ready`` to rise, or for ``STATUS.ready`` over AXI.
+
+The dies need not be reset with the slice. The flush after the sweep makes
+sure that no response to a command sent before the reset reaches a new
+request.
+
+Strap
+-----
+
+``slice_id[2:0]`` is tied to the number of the slice (0 to 7), which must be
+different in each of the eight slices. It must be stable before ``rst_n`` is
+released and must not change while the slice runs. The constraints bound its
+delay but do not time it as a functional path.
+
+Test mode and scan
+------------------
+
+=============  =====================================================================
+Port           Use
+=============  =====================================================================
+``test_mode``  0 in functional mode, 1 in scan. In scan the reset synchronisers
+               are bypassed, so the tester controls both reset ports directly.
+``scan_en``    1 during shift. It also opens all clock gates, so ``cfg_clk``
+               follows ``clk``.
+``scan_in``    32 chain inputs
+``scan_out``   32 chain outputs
+=============  =====================================================================
+
+Each chain is about 1,150 flops long (one partition chain and about 350 top
+flops), so a load takes about 1,150 shift cycles, or 11.5 us at 100 MHz. All flops except the
+reset synchronisers are on the chains. In shift all ports have a budget of
+3 ns against the 10 ns period.
+
+Pins
+----
+
+============  =====  ==========================================  ============
+Edge          Pins   Ports                                       Layers
+============  =====  ==========================================  ============
+south (head)  623    ``mesh_*``, ``clk``                         M3, M5
+north (head)  628    ``d2d_*``                                   M3, M5
+west          178    ``axi_*``, ``cfg_clk_phase``, ``rst_n``,    M4
+                     ``cfg_rst_n``, ``slice_id``,
+                     ``test_mode``, ``scan_*``
+east          0
+============  =====  ==========================================  ============
+
+The mesh and d2d pins sit only on the 108 um of the head at the west end of
+the south and north edges. The rest of those edges has no pins.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal. It is
+signed off at SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V). The supply
+is fed through bumps on M9 over the whole outline. The top grid carries it on
+M9 and M8, and M7 straps cross the partitions and feed their grids on M6.
+The static IR drop is held to 3% in total, 2% in the top grid and 1% inside
+each partition. The 64 SRAMs are counted at 3 mW each (192 mW). The cell
+power comes from the activity of the ``workload`` testbench run, and the run
+records give it.
+
+The d2d controller
+------------------
+
+The slice relies on the controller for the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - The controller must
+     - Because
+   * - deliver the commands for one die in the order in which the slice sent
+       them, and the die must execute them in that order
+     - a miss sends the write-back and the fill of a frame in one command,
+       and later commands to the frame rely on it being done
+   * - deliver all responses to commands sent to a die before its
+       ``FLUSH`` ahead of that die's ``FLUSH_ACK``
+     - the slice takes the eight ``FLUSH_ACK`` flits as the sign that no old
+       response is left after a core reset
+   * - send the two ``DATA`` flits of a command beat 0 first
+     - the slice passes them to the mesh in arrival order
+   * - start with no transmit credits given after ``rst_n``, return them by
+       pulses on ``d2d_tx_credit``, and send on ``d2d_rx`` only while it
+       holds one of the eight receive credits
+     - neither side has buffers beyond its credits
+   * - reset its link logic with ``rst_n``
+     - both ends then restart their credit counts together
+   * - answer each command within 32 cycles, from its flit on ``d2d_tx``
+       to its first response on ``d2d_rx``
+     - the forwarding table is sized for this round trip at full rate.
+       Longer round trips work at a lower rate
+   * - turn a returned receive credit into a flit within about five cycles
+     - the slice holds a ``DATA`` flit for about three cycles, and eight
+       credits must cover the whole loop at one flit per cycle
+
+Responses with ``rsp_type`` 3 are ignored by the slice but still use a
+credit.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below from the latest routed databases of
+both levels (the ECO databases once the kit update is applied) and writes them
+under ``build/handoff/``. ``make signoff`` must have passed for them to be the
+signed-off views.
+
+===========  =============================================================
+View         Contents
+===========  =============================================================
+GDS          ``aphidel_hs`` with the eight ``tag_bank`` layouts merged in
+LEF          abstract of ``aphidel_hs``: outline, pins, routing obstructions
+             on M1 to M7, supply pins on M9
+Liberty      timing model of the ports of ``aphidel_hs`` at SS, TT and FF
+Netlist      Verilog of both levels, with scan chains and clock tree
+SPEF         parasitics of each level at each corner
+SDC          constraints of ``aphidel_hs`` for ``func`` and ``shift``
+===========  =============================================================
+
+Known limits
+------------
+
+* Full rate (one request per cycle, a line every two cycles each way) needs
+  reads and writes to alternate, requests to one bank and set at least seven
+  cycles apart, round trips within 32 cycles and few write-backs. A random
+  mix of half reads and half writes reaches about 800 requests per thousand
+  cycles, and a stream through the lines of one sector issues one line every
+  seven cycles.
+* The kit has only a typical SRAM model. Slow-corner timing of the SRAM paths
+  and the SRAM power are estimates.
+* SEC-DED corrects one bit and detects two in a tag entry. A corrected entry
+  is written back only when its lookup writes that way, so it is corrected
+  again on each read until then.
+* ``cfg_clk`` is not defined in scan shift, and AXI transfers cannot be made
+  in test mode.
+* Figures that the plan marks as estimates are replaced by those in the run
+  records as the runs are made. The README lists the measured results
+  against the targets.
