@@ -1,0 +1,133 @@
+# Aphidel-HS top level (ps, fF)
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+# clk
+if {$sdc_mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1000 [get_ports clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# cfg_clk
+# The configuration clock is clk passed by the ICG in cfg_regs every second cycle, so it is
+# generated on that gate's output with edges 1, 2 and 5 of clk. Shift opens the gate and has no cfg_clk.
+if {$sdc_mode ne "shift"} {
+  set cfg_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_cfg_clock_gate*]
+  set cfg_gate_output [get_pins -of_objects $cfg_gate -filter "direction == output"]
+  create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} $cfg_gate_output
+  set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+  set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+}
+
+# Test mode
+# Functional mode holds the scan controls at 0 and shift at 1. The flow leaves them free so that
+# shift paths get hold repair along with the functional ones.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM model has a typical view only, so its cells get 10% each way. It is seen only when
+# the partitions are timed flat.
+if {[llength [get_lib_cells -quiet */fakeram_256x64]]} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Shift times every port alike
+if {$sdc_mode eq "shift"} {
+  set timed_inputs [get_ports -filter "direction == input" {mesh_* d2d_* axi_* cfg_clk_phase scan_in*}]
+  set timed_outputs [get_ports -filter "direction == output" {mesh_* d2d_* axi_* scan_out*}]
+  set_input_delay {*}$core_clock -max 3000 $timed_inputs
+  set_input_delay {*}$core_clock -min 0 $timed_inputs
+  set_output_delay {*}$core_clock -max 3000 $timed_outputs
+  set_output_delay {*}$core_clock -min 0 $timed_outputs
+}
+
+# Mesh
+if {$sdc_mode ne "shift"} {
+  set mesh_inputs [get_ports -filter "direction == input" mesh_*]
+  set mesh_outputs [get_ports -filter "direction == output" mesh_*]
+  set_input_delay {*}$core_clock -max 400 $mesh_inputs
+  set_input_delay {*}$core_clock -min 0 $mesh_inputs
+  set_output_delay {*}$core_clock -max 400 $mesh_outputs
+  set_output_delay {*}$core_clock -min 0 $mesh_outputs
+}
+
+# D2D link
+if {$sdc_mode ne "shift"} {
+  set d2d_inputs [get_ports -filter "direction == input" d2d_*]
+  set d2d_outputs [get_ports -filter "direction == output" d2d_*]
+  set_input_delay {*}$core_clock -max 500 $d2d_inputs
+  set_input_delay {*}$core_clock -min 0 $d2d_inputs
+  set_output_delay {*}$core_clock -max 500 $d2d_outputs
+  set_output_delay {*}$core_clock -min 0 $d2d_outputs
+}
+
+# AXI4-Lite
+if {$sdc_mode ne "shift"} {
+  set axi_clock [at_mean_arrival cfg_clk]
+  set axi_inputs [get_ports -filter "direction == input" axi_*]
+  set axi_outputs [get_ports -filter "direction == output" axi_*]
+  set_input_delay {*}$axi_clock -max 900 $axi_inputs
+  set_input_delay {*}$axi_clock -min 0 $axi_inputs
+  set_output_delay {*}$axi_clock -max 900 $axi_outputs
+  set_output_delay {*}$axi_clock -min 0 $axi_outputs
+}
+
+# Configuration clock phase
+if {$sdc_mode ne "shift"} {
+  set_input_delay {*}$core_clock -max 500 [get_ports cfg_clk_phase]
+  set_input_delay {*}$core_clock -min 0 [get_ports cfg_clk_phase]
+}
+
+# Scan
+# Outside shift the chain ports are timed at the functional period with no outside delay, which is
+# far tighter than shift at 100 MHz and so covers it in the flow.
+if {$sdc_mode ne "shift"} {
+  set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+  set_input_delay {*}$core_clock -max 0 $scan_inputs
+  set_input_delay {*}$core_clock -min 0 $scan_inputs
+  set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
+  set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+}
+if {$sdc_mode eq "func"} {
+  # Chain data means nothing while scan_en is low, so the chain ports are cut in the functional
+  # mode. The shift mode times them.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
+# Strap
+# slice_id is tied at integration and never changes while clk runs. It is bounded by one core
+# cycle in place of a port budget, and its hold checks are dropped.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports slice_id*]
+set_false_path -hold -from [get_ports slice_id*]
+
+# Resets
+# rst_n and cfg_rst_n are asserted asynchronously and enter only the reset synchronizers (and their
+# test bypass). Each is bounded by one core cycle, and its hold and removal checks are dropped.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -1,0 +1,42 @@
+{
+  "top": "aphidel_hs",
+  "files": [
+    "rtl/aphidel_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/tag_sram.sv",
+    "rtl/secded_encode.sv",
+    "rtl/secded_decode.sv",
+    "rtl/tag_bank*.sv",
+    "rtl/plru_tree.sv",
+    "rtl/hasher.sv",
+    "rtl/mesh_ingress.sv",
+    "rtl/mesh_egress.sv",
+    "rtl/d2d_tx.sv",
+    "rtl/d2d_rx.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/retry_queue.sv",
+    "rtl/forward_table.sv",
+    "rtl/result_merge.sv",
+    "rtl/issue_stage.sv",
+    "rtl/aphidel_hs.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "aphidel_hs_tb",
+    "files": ["tb/aphidel_hs_model.sv", "tb/aphidel_hs_tb.sv"],
+    "inc": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=latency"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/aphidel_hs_model.sv",
+  "macros": ["fakeram_256x64", "tag_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/aphidel_hs/config.mk", "sdc": ["constraints/aphidel_hs_func.sdc", "constraints/aphidel_hs_shift.sdc"]},
+  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Processor Design in 3D Die-Stacking Technologies", "PicoServer: Using 3D Stacking Technology"]}
+}

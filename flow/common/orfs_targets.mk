@@ -1,0 +1,58 @@
+# Targets run inside ORFS's make, with its variables
+
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/common
+ABSTRACT_DIR = $(WORK_HOME)/abstract
+ABSTRACT_STAGE ?= 3_place
+
+# Views for the top
+# One openroad session a corner, because with several corners loaded every view gets the slow
+# clock-to-output. write_timing_model would count the clock port's driver into every arc, so the
+# views are written from the flow SDC without set_driving_cell.
+ABSTRACT_LIBS_SS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ABSTRACT_LIBS_TT = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ABSTRACT_LIBS_FF = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+.PHONY: do-abstract
+do-abstract:
+	mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(ABSTRACT_DIR)/$(DESIGN_NAME)_views.sdc
+	for corner in SS TT FF; do \
+		case $$corner in \
+			SS) libs="$(ABSTRACT_LIBS_SS)" ;; \
+			TT) libs="$(ABSTRACT_LIBS_TT)" ;; \
+			FF) libs="$(ABSTRACT_LIBS_FF)" ;; \
+		esac; \
+		ABSTRACT_CORNER=$$corner ABSTRACT_LIB_FILES="$$libs" ABSTRACT_DIR=$(ABSTRACT_DIR) \
+		ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+		$(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/abstract.tcl \
+			> $(LOG_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+	ls -l $(ABSTRACT_DIR)
+
+# Placement report
+REPORT_STAGE ?= 3_place
+
+.PHONY: do-report
+do-report:
+	REPORT_STAGE=$(REPORT_STAGE) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/report.tcl \
+		2>&1 | tee $(REPORTS_DIR)/$(REPORT_STAGE)_figures.rpt
+
+# Layout picture
+# OpenROAD's save_image renders nothing without a display, so klayout draws the DEF.
+IMAGE_STAGE ?= 3_place
+
+.PHONY: do-image
+do-image:
+	IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/image.tcl > $(LOG_DIR)/image.log 2>&1
+	$(KLAYOUT_CMD) -zz -r $(FLOW_SCRIPTS)/image.py -rd def_file=$(OBJECTS_DIR)/$(IMAGE_STAGE).def \
+		-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd width=2000 \
+		-rd out=$(REPORTS_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png >> $(LOG_DIR)/image.log 2>&1
+	ls -l $(REPORTS_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png
+
+# Flow check
+CHECK_STAGE ?= 3_3_place_gp
+
+.PHONY: do-flow-check
+do-flow-check:
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/flow_check.tcl \
+		2>&1 | tee $(LOG_DIR)/flow_check.log

@@ -1,0 +1,44 @@
+# Tag bank partition: sign-off configuration
+include = "signoff/tag_bank.limits.toml"
+design = "designs/tag_bank.json"
+patience = 3
+
+[files]
+synth = "build/tag_bank/results/asap7/tag_bank/base/1_synth.v"
+odb = "build/tag_bank/results/asap7/tag_bank/base/6_final.odb"
+gds = "build/tag_bank/results/asap7/tag_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tag_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tag_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Spine budget: the top has 700 ps of each cycle between its flops and the
+# partition's pins, so the partition keeps 300 ps on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after floorplan and global placement"

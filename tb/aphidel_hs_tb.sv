@@ -1,0 +1,2974 @@
+// Self-checking top-level testbench of the slice
+`timescale 1ns/1ps
+
+module aphidel_hs_tb;
+  import aphidel_hs_model::*;
+
+  localparam longint RESET_GRACE = 4;
+  localparam longint CFG_RESET_GRACE = 8;
+  localparam longint STALL_LIMIT = 3000;
+  localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] CMD_READ = 2'd0;
+  localparam logic [1:0] CMD_FILL = 2'd1;
+  localparam logic [1:0] CMD_WRITE = 2'd2;
+  localparam logic [1:0] CMD_FLUSH = 2'd3;
+  localparam logic [1:0] RSP_DATA = 2'd0;
+  localparam logic [1:0] RSP_WB_ACK = 2'd1;
+  localparam logic [1:0] RSP_FLUSH_ACK = 2'd2;
+  localparam logic [1:0] STATUS_OKAY = 2'd0;
+  localparam logic [1:0] STATUS_DECERR = 2'd1;
+  localparam logic [1:0] STATUS_TAGERR = 2'd2;
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_CONFIG = 12'h008;
+  localparam logic [11:0] REG_ECC_CORRECTED = 12'h010;
+  localparam logic [11:0] REG_ECC_FATAL = 12'h014;
+  localparam logic [11:0] REG_ECC_LOG = 12'h018;
+  localparam logic [11:0] REG_DROPPED_BEATS = 12'h01C;
+  localparam logic [11:0] REG_DECODE_ERRORS = 12'h020;
+  localparam logic [11:0] REG_ECC_INJECT = 12'h030;
+
+  // Clock
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    // verilator lint_off ZERODLY
+    forever #(period_ns / 2.0) clk = ~clk;
+    // verilator lint_on ZERODLY
+  end
+
+  // Ports of the slice
+  logic cfg_clk_phase = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [2:0] slice_id = 3'd0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic mesh_req_valid = 1'b0;
+  logic mesh_req_ready;
+  logic [1:0] mesh_req_op = '0;
+  logic [45:0] mesh_req_addr = '0;
+  logic [11:0] mesh_req_id = '0;
+  logic mesh_wdat_valid = 1'b0;
+  logic mesh_wdat_ready;
+  logic [11:0] mesh_wdat_id = '0;
+  logic mesh_wdat_last = 1'b0;
+  logic [255:0] mesh_wdat_data = '0;
+  logic mesh_rsp_valid;
+  logic mesh_rsp_ready = 1'b0;
+  logic [11:0] mesh_rsp_id;
+  logic [1:0] mesh_rsp_status;
+  logic mesh_rsp_beat;
+  logic [255:0] mesh_rsp_data;
+  logic mesh_ack_valid;
+  logic mesh_ack_ready = 1'b0;
+  logic [11:0] mesh_ack_id;
+  logic [1:0] mesh_ack_status;
+  logic d2d_tx_valid;
+  logic [353:0] d2d_tx_flit;
+  logic d2d_tx_credit = 1'b0;
+  logic d2d_rx_valid = 1'b0;
+  logic [269:0] d2d_rx_flit = '0;
+  logic d2d_rx_credit;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  aphidel_hs dut (.*);
+
+  // Records
+  class way_claim;
+    logic [2:0] way;
+    bit writeback;
+    longint freed_cycle;
+
+    function new(logic [2:0] claim_way, bit is_writeback);
+      way = claim_way;
+      writeback = is_writeback;
+      freed_cycle = -1;
+    endfunction
+  endclass
+
+  class mesh_request;
+    int serial;
+    logic [1:0] op;
+    logic [45:0] addr;
+    line_address_t line_address;
+    logic [11:0] id;
+    line_t data;
+    line_t expected;
+    line_t previous;
+    bit decerr;
+    bit is_write;
+    bit dropped;
+    longint not_before;
+    longint accepted_cycle;
+    int beat_delay;
+    int beat_gap;
+    bit hold_second_beat;
+    int beats_accepted;
+    bit commanded;
+    longint command_cycle;
+    logic [2:0] die;
+    bit write_sent;
+    longint write_sent_cycle;
+    bit rx_seen [2];
+    logic [1:0] rx_status [2];
+    logic [255:0] rx_data [2];
+    longint rx_cycle [2];
+    int response_beats;
+    bit done;
+    longint done_cycle;
+    logic [1:0] ack_status;
+    way_claim claim;
+
+    function new(int serial_number, logic [1:0] request_op, logic [45:0] request_addr);
+      serial = serial_number;
+      op = request_op;
+      addr = request_addr;
+      line_address = line_address_of(request_addr);
+      is_write = (request_op == OP_WRITE);
+      beat_delay = 1;
+      beat_gap = 0;
+      not_before = 0;
+      data = pattern_line({32'(serial_number), request_addr[31:0]});
+    endfunction
+  endclass
+
+  class entry_use;
+    bit writeback;
+    mesh_request owner;
+    way_claim claim;
+    int data_flits;
+    logic [35:0] sector;
+  endclass
+
+  class beat_item;
+    mesh_request owner;
+    logic [11:0] id;
+    bit last;
+    logic [255:0] data;
+    longint earliest;
+    bit stray;
+  endclass
+
+  class die_command;
+    logic [1:0] op;
+    logic [2:0] die;
+    logic [5:0] entry;
+    bit writeback;
+    logic [5:0] wb_entry;
+    logic [2:0] bank;
+    logic [7:0] set;
+    logic [3:0] line;
+    logic [21:0] tag;
+    logic [21:0] victim_tag;
+    logic [15:0] dirty;
+    line_t data;
+    longint execute_at;
+    int epoch;
+  endclass
+
+  class die_response;
+    logic [1:0] kind;
+    logic [5:0] entry;
+    bit beat;
+    logic [2:0] die;
+    logic [1:0] status;
+    logic [255:0] data;
+    longint ready_cycle;
+    int epoch;
+  endclass
+
+  class frame;
+    bit present;
+    logic [21:0] tag;
+    logic [15:0] valid;
+    logic [15:0] dirty;
+    line_t data [16];
+  endclass
+
+  // Bench state
+  string run_name;
+  bit trace = 1'b0;
+  longint cycle = 0;
+  random_source rng;
+  tag_model tags;
+  line_store store;
+  int epoch = 0;
+  int serial_count = 0;
+  int entry_count = 32;
+  longint max_cycles = 60000;
+  longint last_progress = 0;
+
+  // Reset tracking
+  bit core_in_reset = 1'b0;
+  longint reset_cycle = 0;
+  longint release_cycle = -1;
+  bit slice_ready = 1'b0;
+  longint ready_cycle = 0;
+  bit flush_sent [8];
+  int flush_count = 0;
+  int flush_acks = 0;
+  longint last_flush_ack_cycle = 0;
+  bit flush_executed [8];
+  bit cfg_in_reset = 1'b1;
+  longint cfg_reset_cycle = 0;
+
+  // Mesh agent
+  mesh_request pending_requests [$];
+  mesh_request presented;
+  beat_item beat_queue [$];
+  mesh_request outstanding [int];
+  bit id_busy [4096];
+  bit id_retired [4096];
+  mesh_request line_queue [line_address_t][$];
+  int read_in_flight [line_address_t];
+  int rsp_ready_percent = 100;
+  int ack_ready_percent = 100;
+  bit rsp_hold = 1'b0;
+  bit ack_hold = 1'b0;
+  bit beats_hold = 1'b0;
+  int expected_dropped_beats = 0;
+  int expected_decode_errors = 0;
+  int accepted_count = 0;
+  int completed_count = 0;
+  longint rsp_stall_check_id = -1;
+  bit rsp_pending_previous = 1'b0;
+  logic [11:0] rsp_id_previous;
+  logic [1:0] rsp_status_previous;
+  logic rsp_beat_previous;
+  logic [255:0] rsp_data_previous;
+  bit ack_pending_previous = 1'b0;
+  logic [11:0] ack_id_previous;
+  logic [1:0] ack_status_previous;
+
+  // Scoreboard
+  way_claim claims [int][$];
+  entry_use entries [int];
+  mesh_request line_reader [line_address_t];
+  bit writeback_sectors [logic [35:0]];
+  int data_in_slice = 0;
+  longint early_credit_cycle = -1;
+  mesh_request write_on_link;
+  logic [1:0] ecc_state [int];
+  int inject_pending = 0;
+  int expected_corrected = 0;
+  int expected_fatal = 0;
+  bit expected_log_valid = 1'b0;
+  logic [14:0] expected_log = '0;
+  int forward_latency_max = 0;
+  int response_latency_max = 0;
+  int round_trip_max = 0;
+  bit measure_latency = 1'b0;
+
+  // Throughput window
+  bit measuring = 1'b0;
+  longint measure_start = 0;
+  int measured_requests = 0;
+  int measured_write_lines = 0;
+  int measured_read_lines = 0;
+
+  // D2D controller and dies
+  die_command die_queue [8][$];
+  die_response die_output [8][$];
+  longint die_last_execute [8];
+  frame frames [int];
+  logic [3:0] status_override [line_address_t];
+  int round_trip_low = 32;
+  int round_trip_high = 32;
+  int writeback_delay = 0;
+  int next_writeback_delay = 0;
+  int tx_credit_budget = 16;
+  int tx_credits_to_grant = 0;
+  longint tx_grant_start = 0;
+  longint tx_credit_returns [$];
+  int tx_credit_delay_low = 1;
+  int tx_credit_delay_high = 1;
+  bit tx_credit_hold = 1'b0;
+  int tx_available = 0;
+  die_command tx_partial;
+  mesh_request tx_partial_owner;
+  int rx_credits = 0;
+  int rx_gap_percent = 0;
+  int rx_round_robin = 0;
+  bit rx_hold = 1'b0;
+
+  // AXI agent
+  bit axi_write_active = 1'b0;
+  bit axi_write_finished = 1'b0;
+  bit axi_write_aborted = 1'b0;
+  logic [11:0] axi_write_addr;
+  logic [31:0] axi_write_data;
+  logic [3:0] axi_write_strobe;
+  int axi_aw_wait;
+  int axi_w_wait;
+  int axi_b_wait;
+  bit axi_aw_done;
+  bit axi_w_done;
+  logic [1:0] axi_write_resp;
+  bit axi_read_active = 1'b0;
+  bit axi_read_finished = 1'b0;
+  bit axi_read_aborted = 1'b0;
+  logic [11:0] axi_read_addr;
+  int axi_ar_wait;
+  int axi_r_wait;
+  bit axi_ar_done;
+  logic [31:0] axi_read_data;
+  logic [1:0] axi_read_resp;
+  bit axi_b_pending_previous = 1'b0;
+  logic [1:0] axi_bresp_previous;
+  bit axi_r_pending_previous = 1'b0;
+  logic [31:0] axi_rdata_previous;
+  logic [1:0] axi_rresp_previous;
+
+  // Failure report
+  function automatic void fail(string message);
+    $display("[%0d] %s: check failed: %s", cycle, run_name, message);
+    $display("BENCH FAIL");
+    $fatal(1, "%s", message);
+  endfunction
+
+  function automatic string describe(mesh_request r);
+    return $sformatf("request %0d (%s id %03h addr %012h acc %0d)", r.serial,
+                     r.op == OP_READ ? "read" : (r.op == OP_WRITE ? "write" : "op2/3"),
+                     r.id, r.addr, r.accepted_cycle);
+  endfunction
+
+  // Address helpers
+  function automatic logic [45:0] address_of(logic [21:0] tag, int bank, int set, int line);
+    return make_address(tag, slice_id, 3'(bank), 8'(set), 4'(line));
+  endfunction
+
+  function automatic logic [35:0] victim_sector(logic [21:0] tag, logic [2:0] bank, logic [7:0] set);
+    logic [45:0] addr;
+    addr = make_address(tag, slice_id, bank, set, 4'd0);
+    return addr[45:10];
+  endfunction
+
+  function automatic int set_key(logic [2:0] bank, logic [7:0] set);
+    return 32'({bank, set});
+  endfunction
+
+  function automatic int frame_key(logic [2:0] die, logic [2:0] bank, logic [7:0] set);
+    return 32'({die, bank, set});
+  endfunction
+
+  function automatic frame frame_of(logic [2:0] die, logic [2:0] bank, logic [7:0] set);
+    int key;
+    key = frame_key(die, bank, set);
+    if (!frames.exists(key)) begin
+      frames[key] = new();
+      frames[key].present = 1'b0;
+      frames[key].tag = '0;
+      frames[key].valid = '0;
+      frames[key].dirty = '0;
+    end
+    return frames[key];
+  endfunction
+
+  // Request creation
+  function automatic mesh_request new_request(logic [1:0] op, logic [45:0] addr);
+    mesh_request r;
+    serial_count++;
+    r = new(serial_count, op, {addr[45:6], 6'(rng.next())});
+    return r;
+  endfunction
+
+  function automatic mesh_request send(mesh_request r);
+    pending_requests.push_back(r);
+    if (r.op == OP_READ) begin
+      read_in_flight[r.line_address] = read_in_flight.exists(r.line_address) ?
+                                       read_in_flight[r.line_address] + 1 : 1;
+    end
+    return r;
+  endfunction
+
+  function automatic mesh_request send_read(logic [45:0] addr);
+    return send(new_request(OP_READ, addr));
+  endfunction
+
+  function automatic mesh_request send_write(logic [45:0] addr);
+    return send(new_request(OP_WRITE, addr));
+  endfunction
+
+  function automatic bit line_has_read(line_address_t address);
+    return read_in_flight.exists(address) && read_in_flight[address] > 0;
+  endfunction
+
+  function automatic logic [11:0] free_id();
+    logic [11:0] id;
+    for (int tries = 0; tries < 100000; tries++) begin
+      id = 12'(rng.next());
+      if (!id_busy[id] && !id_retired[id]) begin
+        return id;
+      end
+    end
+    fail("no free mesh id");
+    return '0;
+  endfunction
+
+  function automatic void release_id(mesh_request r);
+    if (r.done && (!r.is_write || r.beats_accepted == 2)) begin
+      id_busy[r.id] = 1'b0;
+      if (r.dropped) begin
+        id_retired[r.id] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void complete(mesh_request r);
+    r.done = 1'b1;
+    r.done_cycle = cycle;
+    completed_count++;
+    outstanding.delete(int'(r.id));
+    if (r.op == OP_READ && read_in_flight.exists(r.line_address)) begin
+      read_in_flight[r.line_address]--;
+    end
+    release_id(r);
+  endfunction
+
+  // Acceptance of a request
+  function automatic void accept_request(mesh_request r);
+    beat_item item;
+    r.accepted_cycle = cycle;
+    accepted_count++;
+    last_progress = cycle;
+    if (measuring) begin
+      measured_requests++;
+    end
+    r.decerr = (slice_of(r.addr) != slice_id) || (r.op[1] == 1'b1);
+    if (outstanding.exists(int'(r.id))) begin
+      fail($sformatf("bench reused id %03h", r.id));
+    end
+    outstanding[int'(r.id)] = r;
+    if (r.is_write) begin
+      for (int b = 0; b < 2; b++) begin
+        item = new();
+        item.owner = r;
+        item.id = r.id;
+        item.last = b[0];
+        item.data = r.data[b * 256 +: 256];
+        item.earliest = (b == 0) ? cycle + longint'(r.beat_delay) : -1;
+        item.stray = 1'b0;
+        beat_queue.push_back(item);
+      end
+    end
+    if (r.decerr) begin
+      expected_decode_errors++;
+      return;
+    end
+    if (!line_queue.exists(r.line_address)) begin
+      line_queue[r.line_address] = {};
+    end
+    line_queue[r.line_address].push_back(r);
+    if (r.is_write) begin
+      r.previous = store.golden_read(r.line_address);
+      store.golden_write(r.line_address, r.data);
+    end else begin
+      r.expected = store.golden_read(r.line_address);
+    end
+  endfunction
+
+  // Busy ways of a set at the issue of a lookup
+  function automatic void busy_ways(int key, longint issue_low, longint issue_high,
+                                    output logic [7:0] definite, output logic [7:0] uncertain);
+    way_claim list [$];
+    definite = '0;
+    uncertain = '0;
+    if (!claims.exists(key)) begin
+      return;
+    end
+    list = claims[key];
+    foreach (list[i]) begin
+      way_claim claim;
+      claim = list[i];
+      if (claim.freed_cycle < 0 || claim.freed_cycle >= issue_high) begin
+        definite[claim.way] = 1'b1;
+      end else if (claim.freed_cycle + 3 >= issue_low) begin
+        uncertain[claim.way] = 1'b1;
+      end
+    end
+    uncertain &= ~definite;
+  endfunction
+
+  function automatic void prune_claims(int key);
+    longint oldest;
+    way_claim kept [$];
+    way_claim list [$];
+    if (!claims.exists(key) || claims[key].size() < 12) begin
+      return;
+    end
+    list = claims[key];
+    oldest = cycle;
+    foreach (outstanding[id]) begin
+      if (outstanding[id].accepted_cycle < oldest) begin
+        oldest = outstanding[id].accepted_cycle;
+      end
+    end
+    foreach (list[i]) begin
+      if (list[i].freed_cycle < 0 || list[i].freed_cycle + 4 >= oldest) begin
+        kept.push_back(list[i]);
+      end
+    end
+    claims[key] = kept;
+  endfunction
+
+  function automatic logic [7:0] legal_victims(logic [2:0] bank, logic [7:0] set, logic [7:0] definite,
+                                               logic [7:0] uncertain);
+    logic [7:0] legal;
+    int ways [$];
+    legal = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (uncertain[w]) begin
+        ways.push_back(w);
+      end
+    end
+    for (int subset = 0; subset < (1 << ways.size()); subset++) begin
+      logic [7:0] busy;
+      busy = definite;
+      foreach (ways[i]) begin
+        if (subset[i]) begin
+          busy[ways[i]] = 1'b1;
+        end
+      end
+      if (busy != 8'hFF) begin
+        legal[tags.victim_way(bank, set, busy)] = 1'b1;
+      end
+    end
+    return legal;
+  endfunction
+
+  // ECC bookkeeping of the set that a lookup reads
+  function automatic int worst_ecc(int key, output int corrected, output int bad_way);
+    int worst;
+    worst = 0;
+    corrected = 0;
+    bad_way = -1;
+    for (int w = 0; w < 8; w++) begin
+      int way_key;
+      way_key = key * 8 + w;
+      if (ecc_state.exists(way_key)) begin
+        if (ecc_state[way_key] == 2'd1) begin
+          corrected = 1;
+        end
+        if (ecc_state[way_key] == 2'd2) begin
+          worst = 2;
+          if (bad_way < 0) begin
+            bad_way = w;
+          end
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  function automatic void ecc_written(int key, int way);
+    if (inject_pending == 1 || inject_pending == 2) begin
+      ecc_state[key * 8 + way] = 2'(inject_pending);
+    end else if (ecc_state.exists(key * 8 + way)) begin
+      ecc_state.delete(key * 8 + way);
+    end
+  endfunction
+
+  // Command header on d2d_tx
+  function automatic void check_command(logic [353:0] flit);
+    logic [1:0] op;
+    logic [2:0] die;
+    logic [5:0] entry;
+    bit writeback;
+    logic [5:0] wb_entry;
+    logic [2:0] cmd_slice;
+    logic [2:0] bank;
+    logic [7:0] set;
+    logic [3:0] line;
+    logic [21:0] tag;
+    logic [21:0] victim_tag;
+    logic [15:0] dirty;
+    logic [45:0] addr;
+    line_address_t address;
+    mesh_request r;
+    int key;
+    longint issue_low;
+    longint issue_high;
+    logic [7:0] definite;
+    logic [7:0] uncertain;
+    logic [7:0] legal;
+    lookup_outcome_t outcome;
+    logic [2:0] way;
+    logic [1:0] expected_op;
+    int corrected;
+    int bad_way;
+    string name;
+    entry_use use_line;
+    entry_use use_writeback;
+
+    op = flit[259:258];
+    die = flit[262:260];
+    entry = flit[268:263];
+    writeback = flit[269];
+    wb_entry = flit[275:270];
+    cmd_slice = flit[278:276];
+    bank = flit[281:279];
+    set = flit[289:282];
+    line = flit[293:290];
+    tag = flit[315:294];
+    victim_tag = flit[337:316];
+    dirty = flit[353:338];
+    name = $sformatf("%s die %0d bank %0d set %02h tag %06h line %0d wb %0d",
+                     op == CMD_READ ? "READ" : (op == CMD_FILL ? "FILL" : "WRITE"),
+                     die, bank, set, tag, line, writeback);
+
+    if (cmd_slice != slice_id) begin
+      fail($sformatf("%s carries slice %0d", name, cmd_slice));
+    end
+    addr = make_address(tag, slice_id, bank, set, line);
+    address = line_address_of(addr);
+    if (!line_queue.exists(address) || line_queue[address].size() == 0) begin
+      fail($sformatf("%s matches no accepted request", name));
+    end
+    r = line_queue[address].pop_front();
+    if (line_queue[address].size() == 0) begin
+      line_queue.delete(address);
+    end
+    if (r.is_write != (op == CMD_WRITE)) begin
+      fail($sformatf("%s is not the command of the oldest request to its line, %s", name, describe(r)));
+    end
+    if (line_reader.exists(address)) begin
+      fail($sformatf("%s for %s while the READ or FILL of %s is in flight", name, describe(r),
+                     describe(line_reader[address])));
+    end
+    if (writeback_sectors.exists(victim_sector(tag, bank, set))) begin
+      fail($sformatf("%s for %s while the write-back of its sector is in flight", name, describe(r)));
+    end
+
+    // Busy ways and the set-full rule. The issue cycle is not visible, so a way freed
+    // close to it counts as maybe busy.
+    key = set_key(bank, set);
+    issue_low = r.accepted_cycle + 1;
+    issue_high = cycle - 7;
+    if (issue_high < issue_low) begin
+      issue_high = issue_low;
+    end
+    busy_ways(key, issue_low, issue_high, definite, uncertain);
+    if (definite == 8'hFF) begin
+      fail($sformatf("%s issued while all eight ways of its set were busy", name));
+    end
+    if (worst_ecc(key, corrected, bad_way) == 2) begin
+      fail($sformatf("%s forwarded although way %0d of the set is uncorrectable", name, bad_way));
+    end
+    if (corrected != 0) begin
+      expected_corrected++;
+    end
+
+    // Lookup outcome
+    outcome = tags.predict(bank, set, tag, line, definite);
+    way = die ^ slice_id;
+    if (outcome.hit) begin
+      expected_op = r.is_write ? CMD_WRITE : (outcome.line_valid ? CMD_READ : CMD_FILL);
+      if (op != expected_op) begin
+        fail($sformatf("%s for a hit in way %0d (line valid %0d), expected op %0d", name, outcome.way,
+                       outcome.line_valid, expected_op));
+      end
+      if (way != outcome.way) begin
+        fail($sformatf("%s for a hit in way %0d, so die %0d", name, outcome.way, outcome.way ^ slice_id));
+      end
+      if (writeback) begin
+        fail($sformatf("%s is a hit with a write-back", name));
+      end
+    end else begin
+      legal = legal_victims(bank, set, definite, uncertain);
+      if (op != (r.is_write ? CMD_WRITE : CMD_FILL)) begin
+        fail($sformatf("%s for a miss", name));
+      end
+      if (!legal[way]) begin
+        fail($sformatf("%s installs in way %0d, legal victims %08b (busy %08b, maybe %08b)", name, way,
+                       legal, definite, uncertain));
+      end
+      if (writeback != (tags.dirty[bank][set][way] != 16'b0)) begin
+        fail($sformatf("%s, victim way %0d has dirty lines %04h", name, way, tags.dirty[bank][set][way]));
+      end
+      if (writeback && victim_tag != tags.tag[bank][set][way]) begin
+        fail($sformatf("%s victim tag %06h, expected %06h", name, victim_tag, tags.tag[bank][set][way]));
+      end
+      if (writeback && dirty != tags.dirty[bank][set][way]) begin
+        fail($sformatf("%s dirty %04h, expected %04h", name, dirty, tags.dirty[bank][set][way]));
+      end
+    end
+
+    // Unused fields
+    if (!writeback && (wb_entry != 0 || victim_tag != 0 || dirty != 0)) begin
+      fail($sformatf("%s has write-back fields without a write-back", name));
+    end
+    if (op == CMD_WRITE && entry != 0) begin
+      fail($sformatf("%s has entry %0d", name, entry));
+    end
+
+    // Table entries
+    if (op != CMD_WRITE) begin
+      if (int'(entry) >= entry_count || entries.exists(int'(entry))) begin
+        fail($sformatf("%s uses entry %0d, which is out of range or in flight", name, entry));
+      end
+    end
+    if (writeback) begin
+      if (int'(wb_entry) >= entry_count || entries.exists(int'(wb_entry)) ||
+          (op != CMD_WRITE && wb_entry == entry)) begin
+        fail($sformatf("%s uses write-back entry %0d, which is out of range or in flight", name, wb_entry));
+      end
+    end
+
+    if (trace) begin
+      $display("[%0d] %s entry %0d for %s, %s", cycle, name, entry, describe(r),
+               outcome.hit ? "hit" : $sformatf("miss, legal victims %08b", legal));
+    end
+
+    // Model update
+    if (r.is_write || !(outcome.hit && outcome.line_valid)) begin
+      ecc_written(key, int'(way));
+    end
+    inject_pending = 0;
+    tags.update(bank, set, way, tag, line, r.is_write, outcome.hit);
+    prune_claims(key);
+    if (op == CMD_FILL) begin
+      r.claim = new(way, 1'b0);
+      claims[key].push_back(r.claim);
+    end
+    if (op != CMD_WRITE) begin
+      line_reader[address] = r;
+      use_line = new();
+      use_line.writeback = 1'b0;
+      use_line.owner = r;
+      use_line.claim = r.claim;
+      use_line.data_flits = 0;
+      entries[int'(entry)] = use_line;
+    end
+    if (writeback) begin
+      use_writeback = new();
+      use_writeback.writeback = 1'b1;
+      use_writeback.claim = new(way, 1'b1);
+      use_writeback.data_flits = 0;
+      use_writeback.sector = victim_sector(victim_tag, bank, set);
+      writeback_sectors[use_writeback.sector] = 1'b1;
+      claims[key].push_back(use_writeback.claim);
+      entries[int'(wb_entry)] = use_writeback;
+    end
+    r.commanded = 1'b1;
+    r.command_cycle = cycle;
+    r.die = die;
+    if (measure_latency && int'(cycle - r.accepted_cycle) > forward_latency_max) begin
+      forward_latency_max = int'(cycle - r.accepted_cycle);
+    end
+    if (op == CMD_WRITE) begin
+      if (flit[255:0] != r.data[255:0]) begin
+        fail($sformatf("%s beat 0 differs from the data of %s", name, describe(r)));
+      end
+      write_on_link = r;
+    end
+  endfunction
+
+  // Transmit flit
+  function automatic void receive_tx_flit(logic [353:0] flit);
+    bit data_valid;
+    bit cmd_valid;
+    logic [1:0] op;
+    die_command command;
+    data_valid = flit[256];
+    cmd_valid = flit[257];
+    op = flit[259:258];
+    last_progress = cycle;
+    if (trace) begin
+      $display("[%0d] d2d_tx header %0d op %0d die %0d tag %06h line %0d, data %0d %h", cycle, cmd_valid, op,
+               flit[262:260], flit[315:294], flit[293:290], data_valid, flit[63:0]);
+    end
+
+    if (tx_available <= 0) begin
+      fail("flit on d2d_tx without a credit");
+    end
+    tx_available--;
+    tx_credit_returns.push_back(cycle + longint'(rng.range(tx_credit_delay_low, tx_credit_delay_high)));
+    if (!cmd_valid && !data_valid) begin
+      fail("flit on d2d_tx with neither a header nor data");
+    end
+
+    // Second beat of a WRITE
+    if (tx_partial != null) begin
+      if (!data_valid) begin
+        fail("flit after a WRITE carries no data beat");
+      end
+      if (cmd_valid && op == CMD_WRITE) begin
+        fail("flit carrying a WRITE's beat 1 carries another WRITE");
+      end
+      tx_partial.data[511:256] = flit[255:0];
+      if (tx_partial_owner != null) begin
+        if (flit[255:0] != tx_partial_owner.data[511:256]) begin
+          fail($sformatf("beat 1 on d2d_tx differs from the data of %s", describe(tx_partial_owner)));
+        end
+        tx_partial_owner.write_sent = 1'b1;
+        tx_partial_owner.write_sent_cycle = cycle;
+        if (measuring) begin
+          measured_write_lines++;
+        end
+      end
+      die_queue_push(tx_partial);
+      tx_partial = null;
+      tx_partial_owner = null;
+    end else if (data_valid && !(cmd_valid && op == CMD_WRITE)) begin
+      fail("data beat on d2d_tx without a WRITE");
+    end
+
+    if (!cmd_valid) begin
+      return;
+    end
+    command = new();
+    command.op = op;
+    command.die = flit[262:260];
+    command.entry = flit[268:263];
+    command.writeback = flit[269];
+    command.wb_entry = flit[275:270];
+    command.bank = flit[281:279];
+    command.set = flit[289:282];
+    command.line = flit[293:290];
+    command.tag = flit[315:294];
+    command.victim_tag = flit[337:316];
+    command.dirty = flit[353:338];
+    command.data = '0;
+    // A command sent just after rst_n asserts belongs to no request, so its answers are ignored
+    command.epoch = (core_in_reset && op != CMD_FLUSH) ? -1 : epoch;
+    command.execute_at = cycle;
+
+    if (op == CMD_FLUSH) begin
+      if (!core_in_reset || release_cycle < 0 || slice_ready) begin
+        fail("FLUSH outside the reset sequence");
+      end
+      if (cycle < release_cycle + 256) begin
+        fail($sformatf("FLUSH %0d cycles after the release, before the tag sweep", cycle - release_cycle));
+      end
+      if (flush_sent[command.die]) begin
+        fail($sformatf("second FLUSH to die %0d", command.die));
+      end
+      if (flit[269:263] != 0 || flit[353:279] != 0) begin
+        fail("FLUSH with command fields set");
+      end
+      flush_sent[command.die] = 1'b1;
+      flush_count++;
+      die_queue_push(command);
+      return;
+    end
+
+    if (core_in_reset) begin
+      if (release_cycle >= 0 || cycle >= reset_cycle + RESET_GRACE) begin
+        fail("command other than FLUSH while the slice is not ready");
+      end
+      if (op == CMD_WRITE) begin
+        command.data[255:0] = flit[255:0];
+        tx_partial = command;
+        tx_partial_owner = null;
+      end else begin
+        die_queue_push(command);
+      end
+      return;
+    end
+
+    write_on_link = null;
+    check_command(flit);
+    if (op == CMD_WRITE) begin
+      command.data[255:0] = flit[255:0];
+      tx_partial = command;
+      tx_partial_owner = write_on_link;
+    end else begin
+      die_queue_push(command);
+    end
+  endfunction
+
+  // Dies
+  function automatic void die_queue_push(die_command command);
+    longint execute;
+    int round_trip;
+    round_trip = rng.range(round_trip_low, round_trip_high);
+    execute = command.execute_at + longint'(round_trip);
+    if (command.writeback) begin
+      execute += 64'(writeback_delay + next_writeback_delay);
+      next_writeback_delay = 0;
+    end
+    if (execute < die_last_execute[command.die]) begin
+      execute = die_last_execute[command.die];
+    end
+    die_last_execute[command.die] = execute;
+    command.execute_at = execute;
+    die_queue[command.die].push_back(command);
+  endfunction
+
+  function automatic void die_respond(die_command command, logic [1:0] kind, logic [5:0] entry, bit beat,
+                                      logic [1:0] status, logic [255:0] data);
+    die_response response;
+    response = new();
+    response.kind = kind;
+    response.entry = entry;
+    response.beat = beat;
+    response.die = command.die;
+    response.status = status;
+    response.data = data;
+    response.ready_cycle = cycle;
+    response.epoch = command.epoch;
+    die_output[command.die].push_back(response);
+  endfunction
+
+  function automatic void die_prepare_frame(die_command command, frame f, string name);
+    logic [45:0] victim_addr;
+    if (command.writeback) begin
+      if (!f.present || f.tag != command.victim_tag) begin
+        fail($sformatf("%s writes back tag %06h, the frame holds %s%06h", name, command.victim_tag,
+                       f.present ? "" : "nothing, last ", f.tag));
+      end
+      if (f.dirty != command.dirty) begin
+        fail($sformatf("%s writes back dirty lines %04h, the frame has %04h", name, command.dirty, f.dirty));
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (f.dirty[i]) begin
+          victim_addr = make_address(command.victim_tag, slice_id, command.bank, command.set, 4'(i));
+          store.memory_write(line_address_of(victim_addr), f.data[i]);
+        end
+      end
+      die_respond(command, RSP_WB_ACK, command.wb_entry, 1'b0, 2'b0, '0);
+      f.present = 1'b0;
+      f.dirty = '0;
+    end
+    if (!f.present || f.tag != command.tag) begin
+      if (f.present && f.dirty != 16'b0) begin
+        fail($sformatf("%s replaces tag %06h with dirty lines %04h without a write-back", name, f.tag, f.dirty));
+      end
+      f.present = 1'b1;
+      f.tag = command.tag;
+      f.valid = '0;
+      f.dirty = '0;
+    end
+  endfunction
+
+  function automatic void die_execute(die_command command);
+    frame f;
+    string name;
+    logic [45:0] addr;
+    line_address_t address;
+    logic [3:0] status;
+    line_t value;
+    name = $sformatf("die %0d %s bank %0d set %02h tag %06h line %0d", command.die,
+                     command.op == CMD_READ ? "READ" : (command.op == CMD_FILL ? "FILL" :
+                     (command.op == CMD_WRITE ? "WRITE" : "FLUSH")), command.bank, command.set,
+                     command.tag, command.line);
+    if (command.op == CMD_FLUSH) begin
+      foreach (frames[key]) begin
+        if (key[13:11] == command.die) begin
+          frames[key].present = 1'b0;
+          frames[key].dirty = '0;
+        end
+      end
+      die_respond(command, RSP_FLUSH_ACK, '0, 1'b0, 2'b0, '0);
+      if (command.epoch == epoch) begin
+        flush_executed[command.die] = 1'b1;
+        if (flush_executed.and() == 1'b1) begin
+          store.golden_from_memory();
+        end
+      end
+      return;
+    end
+
+    f = frame_of(command.die, command.bank, command.set);
+    addr = make_address(command.tag, slice_id, command.bank, command.set, command.line);
+    address = line_address_of(addr);
+    if (command.op == CMD_READ) begin
+      if (!f.present || f.tag != command.tag || !f.valid[command.line]) begin
+        fail($sformatf("%s finds no such line in its frame (present %0d tag %06h valid %04h)", name,
+                       f.present, f.tag, f.valid));
+      end
+    end else begin
+      die_prepare_frame(command, f, name);
+      if (command.op == CMD_FILL) begin
+        if (f.valid[command.line]) begin
+          fail($sformatf("%s of a line the frame already holds", name));
+        end
+        f.data[command.line] = store.memory_read(address);
+      end else begin
+        f.data[command.line] = command.data;
+        f.dirty[command.line] = 1'b1;
+      end
+      f.valid[command.line] = 1'b1;
+    end
+    if (command.op == CMD_WRITE) begin
+      return;
+    end
+    status = status_override.exists(address) ? status_override[address] : 4'b0;
+    value = f.data[command.line];
+    die_respond(command, RSP_DATA, command.entry, 1'b0, status[1:0], value[255:0]);
+    die_respond(command, RSP_DATA, command.entry, 1'b1, status[3:2], value[511:256]);
+  endfunction
+
+  function automatic void dies_execute();
+    for (int d = 0; d < 8; d++) begin
+      while (die_queue[d].size() > 0 && die_queue[d][0].execute_at <= cycle) begin
+        die_execute(die_queue[d].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic bit dies_idle();
+    for (int d = 0; d < 8; d++) begin
+      if (die_queue[d].size() > 0 || die_output[d].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return tx_partial == null;
+  endfunction
+
+  // Receive link arbitration
+  function automatic die_response pick_response();
+    int best;
+    longint best_ready;
+    best = -1;
+    best_ready = 0;
+    for (int k = 0; k < 8; k++) begin
+      int d;
+      d = (rx_round_robin + k) % 8;
+      if (die_output[d].size() > 0 && die_output[d][0].ready_cycle <= cycle) begin
+        if (best < 0 || die_output[d][0].ready_cycle < best_ready) begin
+          best = d;
+          best_ready = die_output[d][0].ready_cycle;
+        end
+      end
+    end
+    if (best < 0) begin
+      return null;
+    end
+    rx_round_robin = (best + 1) % 8;
+    return die_output[best].pop_front();
+  endfunction
+
+  function automatic void deliver_response(die_response response);
+    entry_use usage;
+    mesh_request r;
+    last_progress = cycle;
+    if (response.kind == RSP_FLUSH_ACK) begin
+      if (response.epoch == epoch) begin
+        flush_acks++;
+        last_flush_ack_cycle = cycle;
+      end
+      return;
+    end
+    if (response.epoch != epoch || response.kind == 2'd3) begin
+      return;
+    end
+    if (!entries.exists(int'(response.entry))) begin
+      fail($sformatf("bench lost entry %0d", response.entry));
+    end
+    usage = entries[int'(response.entry)];
+    if (response.kind == RSP_WB_ACK) begin
+      usage.claim.freed_cycle = cycle;
+      writeback_sectors.delete(usage.sector);
+      entries.delete(int'(response.entry));
+      return;
+    end
+    r = usage.owner;
+    if (!r.rx_seen[0] && !response.beat && int'(cycle - r.command_cycle) > round_trip_max) begin
+      round_trip_max = int'(cycle - r.command_cycle);
+    end
+    r.rx_seen[response.beat] = 1'b1;
+    r.rx_status[response.beat] = response.status;
+    r.rx_data[response.beat] = response.data;
+    r.rx_cycle[response.beat] = cycle;
+    data_in_slice++;
+    usage.data_flits++;
+    if (usage.data_flits == 2) begin
+      entries.delete(int'(response.entry));
+    end
+  endfunction
+
+  // Mesh response beat
+  function automatic void check_response_beat();
+    mesh_request r;
+    int beat;
+    line_t expected;
+    last_progress = cycle;
+    if (!outstanding.exists(int'(mesh_rsp_id))) begin
+      fail($sformatf("response beat for id %03h, which has no request in flight", mesh_rsp_id));
+    end
+    r = outstanding[int'(mesh_rsp_id)];
+    beat = int'(mesh_rsp_beat);
+    if (trace) begin
+      $display("[%0d] mesh_rsp beat %0d id %03h", cycle, beat, mesh_rsp_id);
+    end
+    if (r.op != OP_READ || r.decerr) begin
+      fail($sformatf("response beat for %s", describe(r)));
+    end
+    if (beat != r.response_beats) begin
+      fail($sformatf("beat %0d of %s out of order", beat, describe(r)));
+    end
+    if (!r.commanded || !r.rx_seen[beat]) begin
+      fail($sformatf("beat %0d of %s before its DATA flit", beat, describe(r)));
+    end
+    expected = r.expected;
+    if (mesh_rsp_data != expected[beat * 256 +: 256]) begin
+      fail($sformatf("beat %0d of %s has data %h, expected %h (die sent %s)", beat, describe(r),
+                     mesh_rsp_data[63:0], expected[beat * 256 +: 64],
+                     r.rx_data[beat] == mesh_rsp_data ? "the same stale data" : "other data"));
+    end
+    if (mesh_rsp_status != r.rx_status[beat]) begin
+      fail($sformatf("beat %0d of %s has status %0d, the die sent %0d", beat, describe(r), mesh_rsp_status,
+                     r.rx_status[beat]));
+    end
+    if (beat == 0 && measure_latency && int'(cycle - r.rx_cycle[0]) > response_latency_max) begin
+      response_latency_max = int'(cycle - r.rx_cycle[0]);
+    end
+    r.response_beats++;
+    data_in_slice--;
+    if (beat == 1) begin
+      if (r.claim != null) begin
+        r.claim.freed_cycle = cycle;
+      end
+      if (line_reader.exists(r.line_address) && line_reader[r.line_address] == r) begin
+        line_reader.delete(r.line_address);
+      end
+      if (measuring) begin
+        measured_read_lines++;
+      end
+      complete(r);
+    end
+  endfunction
+
+  // Mesh acknowledge
+  function automatic void check_acknowledge();
+    mesh_request r;
+    int key;
+    int corrected;
+    int bad_way;
+    logic [21:0] lost_tag;
+    mesh_request waiting [$];
+    last_progress = cycle;
+    if (!outstanding.exists(int'(mesh_ack_id))) begin
+      fail($sformatf("acknowledge for id %03h, which has no request in flight", mesh_ack_id));
+    end
+    r = outstanding[int'(mesh_ack_id)];
+    r.ack_status = mesh_ack_status;
+    if (trace) begin
+      $display("[%0d] acknowledge %0d for %s", cycle, mesh_ack_status, describe(r));
+    end
+    if (r.decerr) begin
+      if (mesh_ack_status != STATUS_DECERR) begin
+        fail($sformatf("acknowledge status %0d for %s, expected DECERR", mesh_ack_status, describe(r)));
+      end
+      complete(r);
+      return;
+    end
+    if (mesh_ack_status == STATUS_TAGERR) begin
+      key = set_key(bank_of(r.addr), set_of(r.addr));
+      if (r.commanded || worst_ecc(key, corrected, bad_way) != 2) begin
+        fail($sformatf("TAGERR for %s without an uncorrectable entry", describe(r)));
+      end
+      expected_fatal++;
+      if (corrected != 0) begin
+        expected_corrected++;
+      end
+      if (!expected_log_valid) begin
+        expected_log_valid = 1'b1;
+        expected_log = {3'(bad_way), set_of(r.addr), bank_of(r.addr), 1'b1};
+      end
+      if (line_queue.exists(r.line_address)) begin
+        waiting = line_queue[r.line_address];
+        foreach (waiting[i]) begin
+          if (waiting[i] == r) begin
+            line_queue[r.line_address].delete(i);
+            break;
+          end
+        end
+      end
+      if (r.is_write) begin
+        store.golden_write(r.line_address, r.previous);
+      end
+      lost_tag = tags.tag[bank_of(r.addr)][set_of(r.addr)][bad_way];
+      if (tags.valid[bank_of(r.addr)][set_of(r.addr)][bad_way] != 16'b0) begin
+        for (int i = 0; i < 16; i++) begin
+          store.golden_forget(line_address_of(address_of(lost_tag, int'(bank_of(r.addr)),
+                                                         int'(set_of(r.addr)), i)));
+        end
+      end
+      tags.invalidate(bank_of(r.addr), set_of(r.addr), 3'(bad_way));
+      ecc_written(key, bad_way);
+      inject_pending = 0;
+      frame_of(3'(bad_way) ^ slice_id, bank_of(r.addr), set_of(r.addr)).present = 1'b0;
+      complete(r);
+      return;
+    end
+    if (!r.is_write) begin
+      fail($sformatf("acknowledge status %0d for %s", mesh_ack_status, describe(r)));
+    end
+    if (mesh_ack_status != STATUS_OKAY) begin
+      fail($sformatf("acknowledge status %0d for %s, expected OKAY", mesh_ack_status, describe(r)));
+    end
+    if (!r.write_sent) begin
+      fail($sformatf("OKAY for %s before its WRITE and both beats were sent", describe(r)));
+    end
+    complete(r);
+  endfunction
+
+  // Reset of the core domain as the bench sees it
+  function automatic void core_reset_asserted();
+    core_in_reset = 1'b1;
+    reset_cycle = cycle;
+    release_cycle = -1;
+    slice_ready = 1'b0;
+    epoch++;
+    foreach (outstanding[id]) begin
+      outstanding[id].dropped = 1'b1;
+      if (outstanding[id].op == OP_READ && read_in_flight.exists(outstanding[id].line_address)) begin
+        read_in_flight[outstanding[id].line_address]--;
+      end
+      outstanding[id].done = 1'b1;
+      release_id(outstanding[id]);
+    end
+    outstanding.delete();
+    foreach (beat_queue[i]) begin
+      if (beat_queue[i].owner != null && beat_queue[i].owner.dropped) begin
+        beat_queue[i].stray = 1'b1;
+      end
+    end
+    line_queue.delete();
+    claims.delete();
+    entries.delete();
+    line_reader.delete();
+    writeback_sectors.delete();
+    data_in_slice = 0;
+    ecc_state.delete();
+    inject_pending = 0;
+    expected_corrected = 0;
+    expected_fatal = 0;
+    expected_log_valid = 1'b0;
+    expected_log = '0;
+    expected_dropped_beats = 0;
+    expected_decode_errors = 0;
+    tags.clear();
+    rx_credits = 0;
+    for (int d = 0; d < 8; d++) begin
+      flush_sent[d] = 1'b0;
+      flush_executed[d] = 1'b0;
+    end
+    flush_count = 0;
+    flush_acks = 0;
+  endfunction
+
+  function automatic void core_reset_released();
+    release_cycle = cycle;
+    if (tx_partial != null) begin
+      tx_partial = null;
+      tx_partial_owner = null;
+    end
+    tx_available = 0;
+    tx_credits_to_grant = tx_credit_budget;
+    tx_grant_start = cycle + 8;
+    tx_credit_returns.delete();
+  endfunction
+
+  // Output checks that hold while a reset is active
+  function automatic void check_reset_outputs();
+    if (!rst_n && cycle >= reset_cycle + RESET_GRACE) begin
+      if (mesh_req_ready || mesh_wdat_ready || mesh_rsp_valid || mesh_ack_valid || d2d_tx_valid ||
+          d2d_rx_credit) begin
+        fail("mesh or d2d handshake output high while rst_n is asserted");
+      end
+    end
+    if (!rst_n && cycle >= reset_cycle + CFG_RESET_GRACE) begin
+      if (axi_awready || axi_wready || axi_arready) begin
+        fail("AXI ready high while rst_n is asserted");
+      end
+    end
+    if (rst_n && core_in_reset && release_cycle >= 0) begin
+      if (mesh_req_ready || mesh_wdat_ready || mesh_rsp_valid || mesh_ack_valid) begin
+        if (flush_acks < 8) begin
+          fail($sformatf("mesh output high before the flush finished (%0d FLUSH_ACKs)", flush_acks));
+        end
+      end
+    end
+    if (!cfg_rst_n && cycle >= cfg_reset_cycle + CFG_RESET_GRACE) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+        fail("AXI ready or valid high while cfg_rst_n is asserted");
+      end
+    end
+  endfunction
+
+  function automatic void track_ready();
+    if (!core_in_reset || !rst_n || release_cycle < 0) begin
+      return;
+    end
+    if (flush_acks == 8 && flush_count == 8 && mesh_req_ready) begin
+      core_in_reset = 1'b0;
+      slice_ready = 1'b1;
+      ready_cycle = cycle;
+      last_progress = cycle;
+    end else if (flush_acks == 8 && cycle > last_flush_ack_cycle + 20) begin
+      fail("mesh_req_ready still low 20 cycles after the eighth FLUSH_ACK");
+    end
+  endfunction
+
+  // One clock cycle of every agent
+  function automatic void drive_mesh();
+    bit request_fire;
+    bit beat_fire;
+    bit rsp_fire;
+    bit ack_fire;
+    beat_item item;
+
+    // Requests
+    if (presented == null && pending_requests.size() > 0 && pending_requests[0].not_before <= cycle) begin
+      presented = pending_requests.pop_front();
+      presented.id = free_id();
+      id_busy[presented.id] = 1'b1;
+    end
+    mesh_req_valid = (presented != null) && rst_n;
+    if (presented != null) begin
+      mesh_req_op = presented.op;
+      mesh_req_addr = presented.addr;
+      mesh_req_id = presented.id;
+    end
+    request_fire = mesh_req_valid && mesh_req_ready;
+
+    // Write data
+    item = null;
+    mesh_wdat_valid = 1'b0;
+    if (beat_queue.size() > 0 && rst_n && !beats_hold) begin
+      item = beat_queue[0];
+      if (item.owner != null && item.last && item.owner.hold_second_beat && !item.stray) begin
+        item = null;
+      end else if (item.earliest < 0 || item.earliest > cycle) begin
+        item = null;
+      end
+    end
+    if (item != null) begin
+      if (item.owner != null && item.owner.accepted_cycle >= cycle) begin
+        fail("bench presents a write beat before the cycle after its request");
+      end
+      mesh_wdat_valid = 1'b1;
+      mesh_wdat_id = item.id;
+      mesh_wdat_last = item.last;
+      mesh_wdat_data = item.data;
+    end
+    beat_fire = mesh_wdat_valid && mesh_wdat_ready;
+
+    // Response and acknowledge ready
+    mesh_rsp_ready = rst_n && !rsp_hold && rng.chance(rsp_ready_percent);
+    mesh_ack_ready = rst_n && !ack_hold && rng.chance(ack_ready_percent);
+    rsp_fire = mesh_rsp_valid && mesh_rsp_ready;
+    ack_fire = mesh_ack_valid && mesh_ack_ready;
+
+    // Holding of valid outputs
+    if (rsp_pending_previous && rst_n) begin
+      if (!mesh_rsp_valid || mesh_rsp_id != rsp_id_previous || mesh_rsp_status != rsp_status_previous ||
+          mesh_rsp_beat != rsp_beat_previous || mesh_rsp_data != rsp_data_previous) begin
+        fail("mesh_rsp beat changed before it was accepted");
+      end
+    end
+    if (ack_pending_previous && rst_n) begin
+      if (!mesh_ack_valid || mesh_ack_id != ack_id_previous || mesh_ack_status != ack_status_previous) begin
+        fail("mesh_ack changed before it was accepted");
+      end
+    end
+    rsp_pending_previous = mesh_rsp_valid && !mesh_rsp_ready;
+    rsp_id_previous = mesh_rsp_id;
+    rsp_status_previous = mesh_rsp_status;
+    rsp_beat_previous = mesh_rsp_beat;
+    rsp_data_previous = mesh_rsp_data;
+    ack_pending_previous = mesh_ack_valid && !mesh_ack_ready;
+    ack_id_previous = mesh_ack_id;
+    ack_status_previous = mesh_ack_status;
+
+    // Transfers of this cycle
+    if (request_fire) begin
+      if (core_in_reset) begin
+        fail("request accepted while the slice is not ready");
+      end
+      accept_request(presented);
+      presented = null;
+    end
+    if (beat_fire) begin
+      void'(beat_queue.pop_front());
+      last_progress = cycle;
+      if (trace) begin
+        $display("[%0d] beat id %03h last %0d%s", cycle, item.id, item.last, item.stray ? " to be dropped" : "");
+      end
+      if (item.stray) begin
+        expected_dropped_beats++;
+      end
+      if (item.owner != null) begin
+        item.owner.beats_accepted++;
+        if (!item.last && beat_queue.size() > 0 && beat_queue[0].owner == item.owner) begin
+          beat_queue[0].earliest = cycle + 1 + longint'(item.owner.beat_gap);
+        end
+        if (item.last) begin
+          release_id(item.owner);
+        end
+      end
+    end
+    if (rsp_fire) begin
+      check_response_beat();
+    end
+    if (ack_fire) begin
+      check_acknowledge();
+    end
+  endfunction
+
+  function automatic void drive_d2d();
+    die_response response;
+    bit tx_pulse;
+
+    // Transmit side
+    if (d2d_tx_valid) begin
+      receive_tx_flit(d2d_tx_flit);
+    end
+    tx_pulse = 1'b0;
+    if (rst_n && release_cycle >= 0 || rst_n && !core_in_reset) begin
+      if (tx_credits_to_grant > 0 && cycle >= tx_grant_start) begin
+        tx_pulse = 1'b1;
+        tx_credits_to_grant--;
+      end else if (!tx_credit_hold && tx_credit_returns.size() > 0 && tx_credit_returns[0] <= cycle) begin
+        tx_pulse = 1'b1;
+        void'(tx_credit_returns.pop_front());
+      end
+    end
+    d2d_tx_credit = tx_pulse;
+    if (tx_pulse) begin
+      tx_available++;
+    end
+
+    // Receive side
+    dies_execute();
+    response = null;
+    d2d_rx_valid = 1'b0;
+    if (rst_n && rx_credits > 0 && !rx_hold && !rng.chance(rx_gap_percent)) begin
+      response = pick_response();
+    end
+    if (response != null) begin
+      if (trace) begin
+        $display("[%0d] d2d_rx kind %0d entry %0d beat %0d die %0d", cycle, response.kind, response.entry,
+                 response.beat, response.die);
+      end
+      d2d_rx_valid = 1'b1;
+      d2d_rx_flit = {response.status, response.die, response.beat, response.entry, response.kind,
+                     response.data};
+      rx_credits--;
+      deliver_response(response);
+    end
+    if (d2d_rx_credit && rst_n) begin
+      rx_credits++;
+      if (trace) begin
+        $display("[%0d] receive credit returned, %0d held, %0d DATA flits in the slice", cycle, rx_credits,
+                 data_in_slice);
+      end
+    end
+  endfunction
+
+  function automatic void drive_axi();
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit ar_fire;
+    bit r_fire;
+    bit edge_next;
+    edge_next = cfg_clk_phase;
+    cfg_clk_phase = ~cfg_clk_phase;
+    if (!edge_next) begin
+      return;
+    end
+
+    if (!cfg_rst_n) begin
+      if (axi_write_active) begin
+        axi_write_aborted = 1'b1;
+        axi_write_active = 1'b0;
+      end
+      if (axi_read_active) begin
+        axi_read_aborted = 1'b1;
+        axi_read_active = 1'b0;
+      end
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_rready = 1'b0;
+      axi_b_pending_previous = 1'b0;
+      axi_r_pending_previous = 1'b0;
+      return;
+    end
+
+    // Held responses
+    if (axi_b_pending_previous && (!axi_bvalid || axi_bresp != axi_bresp_previous)) begin
+      fail("AXI write response changed before it was accepted");
+    end
+    if (axi_r_pending_previous && (!axi_rvalid || axi_rdata != axi_rdata_previous ||
+                                   axi_rresp != axi_rresp_previous)) begin
+      fail("AXI read data changed before it was accepted");
+    end
+    if (axi_bvalid && !(axi_write_active && axi_aw_done && axi_w_done)) begin
+      fail("AXI write response without a write");
+    end
+    if (axi_rvalid && !(axi_read_active && axi_ar_done)) begin
+      fail("AXI read data without a read");
+    end
+
+    // Write channel
+    axi_awvalid = axi_write_active && !axi_aw_done && axi_aw_wait == 0;
+    axi_awaddr = axi_write_addr;
+    axi_wvalid = axi_write_active && !axi_w_done && axi_w_wait == 0;
+    axi_wdata = axi_write_data;
+    axi_wstrb = axi_write_strobe;
+    axi_bready = axi_write_active && axi_aw_done && axi_w_done && axi_b_wait == 0;
+    aw_fire = axi_awvalid && axi_awready;
+    w_fire = axi_wvalid && axi_wready;
+    b_fire = axi_bvalid && axi_bready;
+    axi_b_pending_previous = axi_bvalid && !axi_bready;
+    axi_bresp_previous = axi_bresp;
+    if (axi_write_active) begin
+      if (axi_aw_wait > 0) begin
+        axi_aw_wait--;
+      end
+      if (axi_w_wait > 0) begin
+        axi_w_wait--;
+      end
+      if (axi_aw_done && axi_w_done && axi_b_wait > 0) begin
+        axi_b_wait--;
+      end
+    end
+    if (aw_fire) begin
+      axi_aw_done = 1'b1;
+    end
+    if (w_fire) begin
+      axi_w_done = 1'b1;
+    end
+    if (b_fire) begin
+      axi_write_resp = axi_bresp;
+      axi_write_active = 1'b0;
+      axi_write_finished = 1'b1;
+    end
+
+    // Read channel
+    axi_arvalid = axi_read_active && !axi_ar_done && axi_ar_wait == 0;
+    axi_araddr = axi_read_addr;
+    axi_rready = axi_read_active && axi_ar_done && axi_r_wait == 0;
+    ar_fire = axi_arvalid && axi_arready;
+    r_fire = axi_rvalid && axi_rready;
+    axi_r_pending_previous = axi_rvalid && !axi_rready;
+    axi_rdata_previous = axi_rdata;
+    axi_rresp_previous = axi_rresp;
+    if (axi_read_active) begin
+      if (axi_ar_wait > 0) begin
+        axi_ar_wait--;
+      end
+      if (axi_ar_done && axi_r_wait > 0) begin
+        axi_r_wait--;
+      end
+    end
+    if (ar_fire) begin
+      axi_ar_done = 1'b1;
+    end
+    if (r_fire) begin
+      axi_read_data = axi_rdata;
+      axi_read_resp = axi_rresp;
+      axi_read_active = 1'b0;
+      axi_read_finished = 1'b1;
+    end
+  endfunction
+
+  // Every agent works on the falling edge, where the outputs are settled. The inputs
+  // driven here are sampled at the next rising edge, so each handshake is booked in
+  // the cycle in which it happens.
+  always @(negedge clk) begin
+    cycle++;
+
+    // Resets
+    if (!rst_n && !core_in_reset) begin
+      core_reset_asserted();
+    end else if (!rst_n && core_in_reset && release_cycle >= 0) begin
+      core_reset_asserted();
+    end else if (rst_n && core_in_reset && release_cycle < 0) begin
+      core_reset_released();
+    end
+    if (!cfg_rst_n && !cfg_in_reset) begin
+      cfg_in_reset = 1'b1;
+      cfg_reset_cycle = cycle;
+    end else if (cfg_rst_n && cfg_in_reset) begin
+      cfg_in_reset = 1'b0;
+    end
+    check_reset_outputs();
+    track_ready();
+
+    drive_d2d();
+    drive_mesh();
+    drive_axi();
+
+    // Receive credits never exceed the free buffer space
+    if (rx_credits > 8) begin
+      fail("slice returned more than eight receive credits");
+    end
+    if (slice_ready && rx_credits + data_in_slice > 8 && early_credit_cycle < 0) begin
+      early_credit_cycle = cycle;
+      $display("[%0d] receive credit returned before its DATA beat was accepted on mesh_rsp", cycle);
+    end
+
+    // Progress
+    if (cycle > max_cycles) begin
+      fail("run exceeded its cycle limit");
+    end
+    if (cycle - last_progress > STALL_LIMIT && !core_in_reset &&
+        (outstanding.size() > 0 || pending_requests.size() > 0 || presented != null)) begin
+      fail($sformatf("no progress for %0d cycles with %0d requests in flight", STALL_LIMIT, outstanding.size()));
+    end
+  end
+
+  // Test steps
+  task automatic skew(real fraction);
+    // verilator lint_off ZERODLY
+    #(period_ns * fraction);
+    // verilator lint_on ZERODLY
+  endtask
+
+  task automatic step(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_done(mesh_request r);
+    while (!r.done) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_accepted(mesh_request r);
+    while (r.accepted_cycle == 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_queue(int depth);
+    while (pending_requests.size() >= depth) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_idle();
+    while (pending_requests.size() > 0 || presented != null || outstanding.size() > 0 ||
+           beat_queue.size() > 0 || !dies_idle()) begin
+      @(posedge clk);
+    end
+    step(8);
+  endtask
+
+  task automatic wait_ready();
+    while (!slice_ready) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           int aw_wait = 0, int w_wait = 0, int b_wait = 0);
+    while (axi_write_active) begin
+      @(posedge clk);
+    end
+    axi_write_addr = addr;
+    axi_write_data = data;
+    axi_write_strobe = strobe;
+    axi_aw_wait = aw_wait;
+    axi_w_wait = w_wait;
+    axi_b_wait = b_wait;
+    axi_aw_done = 1'b0;
+    axi_w_done = 1'b0;
+    axi_write_finished = 1'b0;
+    axi_write_aborted = 1'b0;
+    axi_write_active = 1'b1;
+    while (!axi_write_finished && !axi_write_aborted) begin
+      @(posedge clk);
+    end
+    if (axi_write_finished && axi_write_resp != 2'b00) begin
+      fail($sformatf("AXI write to %03h answered %0d", addr, axi_write_resp));
+    end
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input int ar_wait = 0,
+                          input int r_wait = 0);
+    while (axi_read_active) begin
+      @(posedge clk);
+    end
+    axi_read_addr = addr;
+    axi_ar_wait = ar_wait;
+    axi_r_wait = r_wait;
+    axi_ar_done = 1'b0;
+    axi_read_finished = 1'b0;
+    axi_read_aborted = 1'b0;
+    axi_read_active = 1'b1;
+    while (!axi_read_finished && !axi_read_aborted) begin
+      @(posedge clk);
+    end
+    if (axi_read_finished && axi_read_resp != 2'b00) begin
+      fail($sformatf("AXI read of %03h answered %0d", addr, axi_read_resp));
+    end
+    data = axi_read_data;
+  endtask
+
+  task automatic expect_register(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected, string name);
+    logic [31:0] value;
+    axi_read(addr, value);
+    if (trace) begin
+      $display("[%0d] %s reads %08h", cycle, name, value);
+    end
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s reads %08h, expected %08h (mask %08h)", name, value, expected, mask));
+    end
+  endtask
+
+  task automatic check_counters();
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'(expected_decode_errors), "DECODE_ERRORS");
+    expect_register(REG_DROPPED_BEATS, 32'hFFFF, 32'(expected_dropped_beats), "DROPPED_BEATS");
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'(expected_corrected), "ECC_CORRECTED");
+    expect_register(REG_ECC_FATAL, 32'hFFFF, 32'(expected_fatal), "ECC_FATAL");
+    expect_register(REG_ECC_LOG, 32'h7FFF, {17'b0, expected_log}, "ECC_LOG");
+  endtask
+
+  // Power-on and run end
+  task automatic power_on();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    step(10);
+    skew(0.3);
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_ready();
+    $display("slice ready %0d cycles after rst_n was released", ready_cycle - release_cycle);
+    check_config();
+  endtask
+
+  task automatic check_config();
+    logic [31:0] value;
+    expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4148_5301, "ID");
+    axi_read(REG_CONFIG, value);
+    if (value[2:0] != slice_id) begin
+      fail($sformatf("CONFIG slice_id %0d, strap %0d", value[2:0], slice_id));
+    end
+    entry_count = int'(value[13:8]);
+    if (entry_count < 24 || entry_count > 48) begin
+      fail($sformatf("CONFIG gives %0d forwarding-table entries", entry_count));
+    end
+    expect_register(REG_STATUS, 32'h0000_FF03, 32'h0000_0003, "STATUS");
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    step(20);
+    expect_register(REG_STATUS, 32'h0000_FF03, 32'h0000_0003, "STATUS after the run");
+    check_counters();
+    if (entries.size() != 0) begin
+      fail($sformatf("%0d table entries still in flight at the end", entries.size()));
+    end
+    if (early_credit_cycle >= 0) begin
+      fail($sformatf("receive credit returned early, first in cycle %0d", early_credit_cycle));
+    end
+    $display("%0d requests, %0d cycles", completed_count, cycle);
+    $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  // Tags in use
+  logic [21:0] used_tags [logic [21:0]];
+
+  function automatic logic [21:0] fresh_tag();
+    logic [21:0] tag;
+    do begin
+      tag = 22'(rng.next());
+    end while (used_tags.exists(tag));
+    used_tags[tag] = tag;
+    return tag;
+  endfunction
+
+  function automatic logic [45:0] address_in_other_slice(logic [45:0] addr);
+    logic [45:0] other;
+    other = addr;
+    other[23:21] = addr[23:21] ^ 3'(1 + rng.below(7));
+    return other;
+  endfunction
+
+  // Working set of lines that later requests hit
+  logic [45:0] working [8][8][4];
+  int working_sets = 8;
+  int spread_cursor = 0;
+  bit spread_write = 1'b1;
+  bit background_on = 1'b0;
+  logic [31:0] background_value;
+  int bank_order [8] = '{0, 5, 2, 7, 4, 1, 6, 3};
+
+  function automatic bit set_taken(int bank, logic [7:0] set, int count);
+    for (int s = 0; s < count; s++) begin
+      if (set_of(working[bank][s][0]) == set) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Working sets use sets below 128, so special cases take theirs above
+  task automatic build_working_set(int sets_per_bank);
+    working_sets = sets_per_bank;
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < sets_per_bank; s++) begin
+        logic [7:0] set;
+        logic [21:0] tag_a;
+        logic [21:0] tag_b;
+        int line_a;
+        int line_b;
+        do begin
+          set = 8'(rng.below(128));
+        end while (set_taken(b, set, s));
+        tag_a = fresh_tag();
+        tag_b = fresh_tag();
+        line_a = rng.below(16);
+        line_b = (line_a + 1 + rng.below(15)) % 16;
+        working[b][s][0] = address_of(tag_a, b, int'(set), line_a);
+        working[b][s][1] = address_of(tag_a, b, int'(set), line_b);
+        working[b][s][2] = address_of(tag_b, b, int'(set), line_b);
+        working[b][s][3] = address_of(tag_b, b, int'(set), line_a);
+      end
+    end
+    for (int k = 0; k < 8 * sets_per_bank * 4; k++) begin
+      int b;
+      int index;
+      b = bank_order[k % 8];
+      index = k / 8;
+      wait_queue(2);
+      void'(send_write(working[b][index % sets_per_bank][index / sets_per_bank]));
+    end
+    wait_idle();
+  endtask
+
+  function automatic logic [45:0] working_line(int bank, int set_index);
+    int start;
+    start = rng.below(4);
+    for (int k = 0; k < 4; k++) begin
+      logic [45:0] addr;
+      addr = working[bank][set_index][(start + k) % 4];
+      if (!line_has_read(line_address_of(addr))) begin
+        return addr;
+      end
+    end
+    return '0;
+  endfunction
+
+  // Next request of spread traffic, alternating writes and reads over the banks
+  function automatic mesh_request spread_next();
+    for (int tries = 0; tries < 64; tries++) begin
+      logic [45:0] addr;
+      int bank;
+      bank = bank_order[spread_cursor % 8];
+      addr = working_line(bank, (spread_cursor / 8) % working_sets);
+      spread_cursor++;
+      if (addr != '0) begin
+        spread_write = !spread_write;
+        if (spread_write) begin
+          return send_write(addr);
+        end
+        return send_read(addr);
+      end
+    end
+    fail("spread traffic found no free line");
+    return null;
+  endfunction
+
+  task automatic spread(int count);
+    for (int n = 0; n < count; n++) begin
+      wait_queue(2);
+      void'(spread_next());
+    end
+  endtask
+
+  task automatic background_traffic();
+    while (background_on) begin
+      wait_queue(2);
+      void'(spread_next());
+    end
+  endtask
+
+  task automatic read_wait(logic [45:0] addr);
+    mesh_request r;
+    r = send_read(addr);
+    wait_done(r);
+  endtask
+
+  task automatic write_wait(logic [45:0] addr);
+    mesh_request r;
+    r = send_write(addr);
+    wait_done(r);
+  endtask
+
+  function automatic void set_round_trip(int low, int high);
+    round_trip_low = low;
+    round_trip_high = high;
+  endfunction
+
+  // Pool of sectors for random traffic
+  logic [21:0] pool_tags [8][4][16];
+  logic [7:0] pool_sets [8][4];
+  int pool_bank_count = 8;
+  int pool_set_count = 2;
+  int pool_sector_count = 12;
+  int pool_line_count = 6;
+  int decerr_percent = 3;
+
+  function automatic void build_pool(int set_count, int sector_count, int line_count);
+    pool_set_count = set_count;
+    pool_sector_count = sector_count;
+    pool_line_count = line_count;
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < set_count; s++) begin
+        pool_sets[b][s] = 8'(128 + 32 * s + rng.below(32));
+        for (int k = 0; k < sector_count; k++) begin
+          pool_tags[b][s][k] = fresh_tag();
+        end
+      end
+    end
+  endfunction
+
+  function automatic mesh_request random_request(int gap);
+    int roll;
+    int b;
+    int s;
+    logic [45:0] addr;
+    logic [1:0] op;
+    mesh_request r;
+    roll = rng.below(100);
+    b = rng.below(pool_bank_count);
+    s = rng.below(pool_set_count);
+    addr = address_of(pool_tags[b][s][rng.below(pool_sector_count)], b, int'(pool_sets[b][s]),
+                      rng.below(pool_line_count));
+    op = 2'(rng.below(2));
+    if (roll < decerr_percent) begin
+      addr = address_in_other_slice(addr);
+    end else if (roll < decerr_percent + 1) begin
+      op = 2'(2 + rng.below(2));
+    end
+    r = new_request(op, addr);
+    r.beat_delay = rng.range(1, 4);
+    r.beat_gap = rng.range(0, 3);
+    r.not_before = cycle + longint'(rng.below(gap + 1));
+    return send(r);
+  endfunction
+
+  task automatic random_traffic(int count, int gap);
+    for (int n = 0; n < count; n++) begin
+      wait_queue(3);
+      void'(random_request(gap));
+    end
+  endtask
+
+  function automatic int per_kcycle(int count, longint cycles);
+    return int'(longint'(count) * 1000 / cycles);
+  endfunction
+
+  // Sustained half reads and half writes at the largest round trip
+  task automatic run_workload();
+    longint window;
+    int requests;
+    int write_lines;
+    int read_lines;
+    int recent [$];
+    slice_id = 3'd5;
+    set_round_trip(32, 32);
+    power_on();
+    build_working_set(8);
+    spread(400);
+
+    measured_requests = 0;
+    measured_write_lines = 0;
+    measured_read_lines = 0;
+    measure_start = cycle;
+    measuring = 1'b1;
+    while (cycle < measure_start + 4000) begin
+      wait_queue(2);
+      void'(spread_next());
+    end
+    measuring = 1'b0;
+    window = cycle - measure_start;
+    requests = per_kcycle(measured_requests, window);
+    write_lines = per_kcycle(measured_write_lines, window);
+    read_lines = per_kcycle(measured_read_lines, window);
+    $display("FIGURE requests_per_kcycle %0d", requests);
+    $display("FIGURE mesh_to_d2d_lines_per_kcycle %0d", write_lines);
+    $display("FIGURE d2d_to_mesh_lines_per_kcycle %0d", read_lines);
+    $display("largest die round trip seen %0d cycles", round_trip_max);
+    if (requests < 990 || write_lines < 495 || read_lines < 495) begin
+      fail("workload throughput below its limit");
+    end
+
+    // Hashed bank order
+    measured_requests = 0;
+    for (int n = 0; n < 2200; n++) begin
+      int bank;
+      int index;
+      int key;
+      logic [45:0] addr;
+      if (n == 200) begin
+        measured_requests = 0;
+        measure_start = cycle;
+        measuring = 1'b1;
+      end
+      do begin
+        bank = rng.below(8);
+        index = rng.below(working_sets);
+        key = bank * 8 + index;
+        addr = working_line(bank, index);
+      end while (key inside {recent} || addr == '0);
+      recent.push_back(key);
+      if (recent.size() > 7) begin
+        void'(recent.pop_front());
+      end
+      wait_queue(2);
+      spread_write = !spread_write;
+      if (spread_write) begin
+        void'(send_write(addr));
+      end else begin
+        void'(send_read(addr));
+      end
+    end
+    measuring = 1'b0;
+    requests = per_kcycle(measured_requests, cycle - measure_start);
+    $display("hashed bank order: %0d requests per kcycle", requests);
+    if (requests < 950) begin
+      fail("hashed bank order rate below 950 requests per kcycle");
+    end
+  endtask
+
+  // Latency of each lookup outcome without contention
+  task automatic run_latency();
+    logic [21:0] tag_a;
+    logic [21:0] tag_b;
+    logic [21:0] tag_c;
+    mesh_request w;
+    mesh_request r;
+    slice_id = 3'd2;
+    set_round_trip(6, 6);
+    power_on();
+    measure_latency = 1'b1;
+    tag_a = fresh_tag();
+    tag_b = fresh_tag();
+
+    // Hits and misses of one set
+    write_wait(address_of(tag_a, 1, 'h21, 3));
+    read_wait(address_of(tag_a, 1, 'h21, 3));
+    read_wait(address_of(tag_a, 1, 'h21, 5));
+    read_wait(address_of(tag_b, 1, 'h21, 0));
+    w = new_request(OP_WRITE, address_of(tag_a, 1, 'h21, 3));
+    w.beat_delay = 4;
+    wait_done(send(w));
+    write_wait(address_of(tag_b, 1, 'h21, 9));
+    for (int k = 0; k < 6; k++) begin
+      write_wait(address_of(fresh_tag(), 1, 'h21, k));
+    end
+
+    // Misses with dirty victims
+    tag_c = fresh_tag();
+    write_wait(address_of(tag_c, 1, 'h21, 2));
+    read_wait(address_of(fresh_tag(), 1, 'h21, 7));
+    read_wait(address_of(tag_c, 1, 'h21, 2));
+
+    // Data presented while the next request is presented
+    for (int k = 0; k < 4; k++) begin
+      w = send_write(address_of(fresh_tag(), 4, 'h40 + k, 1));
+      r = send_read(address_of(tag_a, 1, 'h21, 3));
+      wait_done(w);
+      wait_done(r);
+    end
+    w = new_request(OP_WRITE, address_of(fresh_tag(), 6, 'h50, 12));
+    w.beat_delay = 3;
+    w.beat_gap = 1;
+    wait_done(send(w));
+    measure_latency = 1'b0;
+
+    $display("FIGURE forward_latency_cycles %0d", forward_latency_max);
+    $display("FIGURE response_latency_cycles %0d", response_latency_max);
+    if (forward_latency_max > 10 || response_latency_max > 5) begin
+      fail("latency above its limit");
+    end
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic run_reset_core();
+    mesh_request held;
+    mesh_request first;
+    int dropped;
+    slice_id = 3'd3;
+    set_round_trip(60, 60);
+    power_on();
+    build_pool(2, 12, 6);
+    random_traffic(400, 1);
+    while (pending_requests.size() > 0 || presented != null) begin
+      @(posedge clk);
+    end
+
+    // Write whose second beat is still outside at the reset
+    held = new_request(OP_WRITE, address_of(pool_tags[2][0][0], 2, int'(pool_sets[2][0]), 1));
+    held.hold_second_beat = 1'b1;
+    void'(send(held));
+    while (held.beats_accepted < 1) begin
+      @(posedge clk);
+    end
+    step(2);
+    first = new_request(OP_WRITE, address_of(pool_tags[5][1][3], 5, int'(pool_sets[5][1]), 4));
+    dropped = outstanding.size();
+    skew(0.3);
+    rst_n = 1'b0;
+    step(1);
+    held.hold_second_beat = 1'b0;
+    void'(send(first));
+    $display("rst_n asserted with %0d requests and %0d die commands in flight", dropped,
+             die_queue[0].size() + die_queue[1].size() + die_queue[2].size() + die_queue[3].size() +
+             die_queue[4].size() + die_queue[5].size() + die_queue[6].size() + die_queue[7].size());
+    step(30);
+    skew(0.6);
+    rst_n = 1'b1;
+
+    // First transfers after the release read reset values
+    expect_register(REG_DROPPED_BEATS, 32'hFFFF, 32'h0, "DROPPED_BEATS after rst_n");
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'h0, "DECODE_ERRORS after rst_n");
+    expect_register(REG_STATUS, 32'h3, 32'h0, "STATUS during the sweep");
+    axi_write(REG_ECC_INJECT, 32'h2);
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h2, "ECC_INJECT");
+
+    // Second reset during the sweep
+    @(posedge clk);
+    skew(0.3);
+    rst_n = 1'b0;
+    step(12);
+    skew(0.2);
+    rst_n = 1'b1;
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after rst_n");
+    wait_ready();
+    $display("slice ready %0d cycles after the release in mid-traffic", ready_cycle - release_cycle);
+    wait_accepted(first);
+    if (first.accepted_cycle != ready_cycle) begin
+      fail($sformatf("first request accepted %0d cycles after mesh_req_ready rose",
+                     first.accepted_cycle - ready_cycle));
+    end
+    set_round_trip(32, 32);
+    random_traffic(300, 1);
+    wait_idle();
+    if (expected_dropped_beats != 1) begin
+      fail($sformatf("the held second beat was presented %0d times", expected_dropped_beats));
+    end
+  endtask
+
+  // Configuration reset in mid-traffic
+  task automatic run_reset_cfg();
+    int accepted_before;
+    slice_id = 3'd6;
+    set_round_trip(32, 32);
+    power_on();
+    build_working_set(4);
+    for (int k = 0; k < 3; k++) begin
+      void'(send_read(address_in_other_slice(working[k][0][0])));
+    end
+    wait_idle();
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd3, "DECODE_ERRORS");
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+
+    // Write with its response outstanding
+    fork
+      axi_write(REG_DECODE_ERRORS, 32'h0, 4'hF, 0, 0, 40);
+    join_none
+    while (!(axi_write_active && axi_aw_done && axi_w_done)) begin
+      @(posedge clk);
+    end
+    step(3);
+    skew(0.3);
+    cfg_rst_n = 1'b0;
+    accepted_before = accepted_count;
+    step(20);
+    if (accepted_count <= accepted_before + 10) begin
+      fail("mesh traffic stopped during cfg_rst_n");
+    end
+    skew(0.6);
+    cfg_rst_n = 1'b1;
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd3, "DECODE_ERRORS after cfg_rst_n");
+
+    // Read with its data outstanding
+    fork
+      axi_read(REG_ID, background_value, 0, 40);
+    join_none
+    while (!(axi_read_active && axi_ar_done)) begin
+      @(posedge clk);
+    end
+    step(3);
+    skew(0.3);
+    cfg_rst_n = 1'b0;
+    step(16);
+    skew(0.2);
+    cfg_rst_n = 1'b1;
+    expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4148_5301, "ID after cfg_rst_n");
+
+    // Write whose data never came
+    fork
+      axi_write(REG_ECC_INJECT, 32'h1, 4'hF, 0, 60, 0);
+    join_none
+    while (!(axi_write_active && axi_aw_done)) begin
+      @(posedge clk);
+    end
+    step(2);
+    skew(0.3);
+    cfg_rst_n = 1'b0;
+    step(10);
+    skew(0.3);
+    cfg_rst_n = 1'b1;
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after an abandoned write");
+    expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after cfg_rst_n");
+    background_on = 1'b0;
+  endtask
+
+  // Requests that meet on a line, sector, set or bank
+  task automatic run_collide();
+    logic [45:0] x;
+    logic [21:0] sector;
+    logic [21:0] stream_tag;
+    mesh_request r;
+    mesh_request w;
+    mesh_request stream [$];
+    longint start;
+    int start_count;
+    slice_id = 3'd1;
+    set_round_trip(32, 32);
+    power_on();
+    build_working_set(4);
+
+    // Same line
+    x = working[0][1][2];
+    void'(send_write(x));
+    void'(send_read(x));
+    spread(6);
+    void'(send_read(x));
+    void'(send_read(x));
+    spread(6);
+    void'(send_read(x));
+    void'(send_write(x));
+    void'(send_read(x));
+    spread(6);
+    void'(send_write(x));
+    void'(send_write(x));
+    void'(send_read(x));
+    void'(send_write(x));
+    spread(6);
+    wait_idle();
+
+    // Same sector, other lines
+    sector = fresh_tag();
+    for (int k = 0; k < 4; k++) begin
+      void'(send_read(address_of(sector, 3, 'h90, k)));
+      void'(send_write(address_of(sector, 3, 'h90, k + 4)));
+    end
+    void'(send_read(address_of(sector, 3, 'h90, 5)));
+    void'(send_write(address_of(sector, 3, 'h90, 0)));
+    spread(8);
+    wait_idle();
+
+    // Same set, other sectors, up to evictions with write-backs
+    for (int k = 0; k < 12; k++) begin
+      logic [45:0] addr;
+      addr = address_of(fresh_tag(), 4, 'h91, k);
+      if (k[0]) begin
+        void'(send_read(addr));
+      end else begin
+        void'(send_write(addr));
+      end
+    end
+    spread(16);
+    wait_idle();
+
+    // Same bank, other sets, back to back
+    for (int k = 0; k < 24; k++) begin
+      logic [45:0] addr;
+      addr = working_line(3, k % working_sets);
+      if (addr == '0) begin
+        addr = address_of(fresh_tag(), 3, 'h92 + k, k % 16);
+      end
+      if (k[0]) begin
+        void'(send_read(addr));
+      end else begin
+        void'(send_write(addr));
+      end
+    end
+    wait_idle();
+
+    // One sector streamed, one line in every eight requests
+    stream_tag = fresh_tag();
+    write_wait(address_of(stream_tag, 5, 'hA0, 0));
+    start = cycle;
+    start_count = accepted_count;
+    for (int k = 0; k < 16; k++) begin
+      stream.push_back(send_read(address_of(stream_tag, 5, 'hA0, k)));
+      spread(7);
+    end
+    wait_queue(1);
+    while (presented != null) begin
+      @(posedge clk);
+    end
+    $display("sector stream, one line in eight requests: %0d requests per kcycle",
+             per_kcycle(accepted_count - start_count, cycle - start));
+    if (per_kcycle(accepted_count - start_count, cycle - start) < 900) begin
+      fail("a sector stream spaced over eight requests slowed spread traffic");
+    end
+    wait_idle();
+
+    // One sector streamed back to back
+    stream.delete();
+    stream_tag = fresh_tag();
+    write_wait(address_of(stream_tag, 6, 'hA1, 0));
+    spread(100);
+    start = cycle;
+    start_count = accepted_count;
+    spread(200);
+    for (int k = 0; k < 16; k++) begin
+      wait_queue(2);
+      stream.push_back(send_read(address_of(stream_tag, 6, 'hA1, k)));
+    end
+    spread(300);
+    wait_queue(1);
+    while (presented != null) begin
+      @(posedge clk);
+    end
+    $display("sector stream back to back: %0d requests per kcycle, 16 lines in %0d cycles",
+             per_kcycle(accepted_count - start_count, cycle - start),
+             stream[15].accepted_cycle - stream[0].accepted_cycle);
+    if (per_kcycle(accepted_count - start_count, cycle - start) < 500) begin
+      fail("a sector stream held spread traffic too long");
+    end
+    wait_idle();
+
+    // All ways busy with fills, then a write and a read of one line
+    set_round_trip(200, 200);
+    for (int k = 0; k < 8; k++) begin
+      stream.push_back(send_read(address_of(fresh_tag(), 6, 'hA2, k)));
+    end
+    foreach (stream[i]) begin
+      while (!stream[i].commanded) begin
+        @(posedge clk);
+      end
+    end
+    set_round_trip(32, 32);
+    sector = fresh_tag();
+    w = send_write(address_of(sector, 6, 'hA2, 3));
+    r = send_read(address_of(sector, 6, 'hA2, 3));
+    void'(send_read(address_of(fresh_tag(), 6, 'hA2, 4)));
+    start_count = accepted_count;
+    start = cycle;
+    spread(10);
+    if (cycle - start > 60) begin
+      fail("requests to other sets waited behind a full set");
+    end
+    wait_idle();
+
+    // Same again with the read first
+    set_round_trip(200, 200);
+    stream.delete();
+    for (int k = 0; k < 8; k++) begin
+      stream.push_back(send_read(address_of(fresh_tag(), 6, 'hA2, k + 8)));
+    end
+    foreach (stream[i]) begin
+      while (!stream[i].commanded) begin
+        @(posedge clk);
+      end
+    end
+    set_round_trip(32, 32);
+    sector = fresh_tag();
+    r = send_read(address_of(sector, 6, 'hA2, 5));
+    w = send_write(address_of(sector, 6, 'hA2, 5));
+    r = send_read(address_of(sector, 6, 'hA2, 5));
+    wait_idle();
+  endtask
+
+  // Evictions behind late write-back acknowledges
+  task automatic run_evict();
+    logic [21:0] sector [8];
+    logic [21:0] victim;
+    logic [21:0] second;
+    logic [2:0] way;
+    mesh_request a;
+    mesh_request b;
+    mesh_request c;
+    mesh_request o;
+    mesh_request y;
+    mesh_request busy [$];
+    longint acked;
+    slice_id = 3'd4;
+    set_round_trip(32, 32);
+    power_on();
+
+    // Eight dirty sectors in one set, some lines valid and clean
+    for (int k = 0; k < 8; k++) begin
+      sector[k] = fresh_tag();
+      write_wait(address_of(sector[k], 2, 'hB0, 0));
+      write_wait(address_of(sector[k], 2, 'hB0, 1));
+      read_wait(address_of(sector[k], 2, 'hB0, 5));
+    end
+
+    // Late WB_ACK, then a read of the evicted line a cycle behind
+    way = tags.victim_way(3'd2, 8'hB0, 8'h0);
+    victim = tags.tag[2][8'hB0][way];
+    next_writeback_delay = 150;
+    a = send_read(address_of(fresh_tag(), 2, 'hB0, 6));
+    b = send_read(address_of(victim, 2, 'hB0, 0));
+    c = send_read(address_of(victim, 2, 'hB0, 1));
+    wait_done(a);
+    acked = cycle;
+    wait_done(b);
+    wait_done(c);
+    if (b.command_cycle < a.rx_cycle[0] - 2) begin
+      fail("a read of the evicted sector was forwarded before its WB_ACK");
+    end
+
+    // Three requests behind an eviction: A evicts V, B reads V line 0 and evicts U, C writes V line 1
+    way = tags.victim_way(3'd2, 8'hB0, 8'h0);
+    victim = tags.tag[2][8'hB0][way];
+    next_writeback_delay = 100;
+    a = send_write(address_of(fresh_tag(), 2, 'hB0, 9));
+    b = send_read(address_of(victim, 2, 'hB0, 0));
+    c = send_write(address_of(victim, 2, 'hB0, 1));
+    wait_done(a);
+    wait_done(b);
+    wait_done(c);
+    read_wait(address_of(victim, 2, 'hB0, 0));
+    read_wait(address_of(victim, 2, 'hB0, 1));
+    read_wait(address_of(victim, 2, 'hB0, 5));
+    for (int k = 0; k < 8; k++) begin
+      read_wait(address_of(sector[k], 2, 'hB0, 0));
+      read_wait(address_of(sector[k], 2, 'hB0, 1));
+    end
+
+    // Misses in quick succession into a nearly busy set
+    second = fresh_tag();
+    write_wait(address_of(second, 3, 'hB1, 2));
+    set_round_trip(250, 250);
+    for (int k = 0; k < 7; k++) begin
+      busy.push_back(send_read(address_of(fresh_tag(), 3, 'hB1, k)));
+    end
+    foreach (busy[i]) begin
+      while (!busy[i].commanded) begin
+        @(posedge clk);
+      end
+    end
+    set_round_trip(32, 32);
+    o = send_read(address_of(fresh_tag(), 3, 'hB1, 8));
+    y = send_read(address_of(fresh_tag(), 3, 'hB1, 9));
+    wait_done(o);
+    wait_done(y);
+    if ((o.die ^ slice_id) != 3'd0) begin
+      fail("the only way without a fill in flight was not chosen");
+    end
+    if (y.command_cycle < busy[0].done_cycle) begin
+      fail("a miss issued while all ways of its set were busy");
+    end
+    wait_idle();
+    read_wait(address_of(second, 3, 'hB1, 2));
+
+    // Write misses with dirty victims
+    for (int k = 0; k < 10; k++) begin
+      write_wait(address_of(fresh_tag(), 2, 'hB0, k));
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_wait(address_of(sector[k], 2, 'hB0, 0));
+    end
+  endtask
+
+  // Held credits and responses, full table, full retry queue, full write buffer
+  task automatic run_backpressure();
+    logic [31:0] value;
+    logic [45:0] x;
+    mesh_request first;
+    mesh_request held [$];
+    mesh_request writes [$];
+    slice_id = 3'd7;
+    set_round_trip(32, 32);
+    power_on();
+    build_working_set(4);
+
+    // Credits and mesh responses held off
+    tx_credit_hold = 1'b1;
+    rsp_hold = 1'b1;
+    ack_hold = 1'b1;
+    for (int n = 0; n < 120; n++) begin
+      if (n % 30 == 7) begin
+        void'(send_read(address_in_other_slice(working[n % 8][0][1])));
+      end
+      held.push_back(spread_next());
+    end
+    step(400);
+    tx_credit_hold = 1'b0;
+    step(150);
+    rsp_hold = 1'b0;
+    step(50);
+    ack_hold = 1'b0;
+    wait_idle();
+
+    // Full forwarding table
+    set_round_trip(150, 150);
+    for (int n = 0; n < 60; n++) begin
+      logic [45:0] addr;
+      spread_write = 1'b1;
+      addr = working_line(bank_order[n % 8], (n / 8) % working_sets);
+      if (addr != '0) begin
+        void'(send_read(addr));
+      end
+    end
+    step(80);
+    axi_read(REG_STATUS, value);
+    if (int'(value[15:8]) < entry_count - 1 || int'(value[15:8]) > entry_count) begin
+      fail($sformatf("STATUS shows %0d entries in use with the table full", value[15:8]));
+    end
+    set_round_trip(32, 32);
+    wait_idle();
+
+    // Full retry queue behind one fill
+    x = address_of(fresh_tag(), 1, 'hC0, 7);
+    set_round_trip(150, 150);
+    first = send_read(x);
+    while (!first.commanded) begin
+      @(posedge clk);
+    end
+    set_round_trip(20, 20);
+    held.delete();
+    for (int n = 0; n < 13; n++) begin
+      held.push_back(send_read(x));
+    end
+    while (!first.rx_seen[0]) begin
+      @(posedge clk);
+    end
+    if (held[12].accepted_cycle != 0) begin
+      fail("a thirteenth request to one line was taken while the retry queue was full");
+    end
+    wait_idle();
+
+    // Full write buffer, data held, an older write in the retry queue
+    x = address_of(fresh_tag(), 2, 'hC1, 3);
+    set_round_trip(150, 150);
+    first = send_read(x);
+    while (!first.commanded) begin
+      @(posedge clk);
+    end
+    set_round_trip(32, 32);
+    beats_hold = 1'b1;
+    writes.delete();
+    writes.push_back(send_write(x));
+    for (int n = 0; n < 7; n++) begin
+      writes.push_back(send_write(address_of(fresh_tag(), n, 'hC2, n)));
+    end
+    writes.push_back(send_read(address_of(fresh_tag(), 7, 'hC2, 7)));
+    step(60);
+    if (writes[8].accepted_cycle != 0) begin
+      fail("a request was taken while all write-buffer slots were in use");
+    end
+    beats_hold = 1'b0;
+    for (int n = 1; n < 8; n++) begin
+      wait_done(writes[n]);
+    end
+    if (first.rx_seen[0]) begin
+      fail("writes behind a write in the retry queue waited for its fill");
+    end
+    wait_idle();
+    read_wait(x);
+  endtask
+
+  // Decode errors, dropped beats, die status and tag errors
+  task automatic arm_injection(int mode);
+    axi_write(REG_ECC_INJECT, 32'(mode));
+    inject_pending = mode;
+  endtask
+
+  task automatic run_errors();
+    logic [21:0] sector [4];
+    logic [21:0] other;
+    mesh_request w;
+    mesh_request r;
+    beat_item stray;
+    die_response ignored;
+    slice_id = 3'd0;
+    set_round_trip(12, 12);
+    power_on();
+    for (int k = 0; k < 4; k++) begin
+      sector[k] = fresh_tag();
+    end
+
+    // DECERR by slice and by opcode, then a write that must find its own beats
+    read_wait(address_in_other_slice(address_of(sector[0], 1, 'h10, 0)));
+    write_wait(address_in_other_slice(address_of(sector[0], 1, 'h10, 1)));
+    w = send(new_request(2'd2, address_of(sector[0], 1, 'h10, 2)));
+    r = send(new_request(2'd3, address_of(sector[0], 1, 'h10, 3)));
+    void'(send_write(address_in_other_slice(address_of(sector[0], 1, 'h10, 4))));
+    write_wait(address_of(sector[0], 1, 'h10, 4));
+    read_wait(address_of(sector[0], 1, 'h10, 4));
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd5, "DECODE_ERRORS");
+
+    // Stray beats: an unknown id, and the second beat of a write presented first
+    w = new_request(OP_WRITE, address_of(sector[0], 1, 'h10, 5));
+    w.beat_delay = 8;
+    void'(send(w));
+    wait_accepted(w);
+    stray = new();
+    stray.id = w.id ^ 12'h800;
+    stray.last = 1'b0;
+    stray.data = '1;
+    stray.earliest = cycle + 1;
+    stray.stray = 1'b1;
+    beat_queue.push_front(stray);
+    stray = new();
+    stray.id = w.id;
+    stray.last = 1'b1;
+    stray.data = '1;
+    stray.earliest = cycle + 1;
+    stray.stray = 1'b1;
+    beat_queue.insert(1, stray);
+    wait_done(w);
+    read_wait(address_of(sector[0], 1, 'h10, 5));
+    expect_register(REG_DROPPED_BEATS, 32'hFFFF, 32'd2, "DROPPED_BEATS");
+
+    // Die status passed to the mesh, and an ignored response type
+    status_override[line_address_of(address_of(sector[0], 1, 'h10, 4))] = 4'b1101;
+    status_override[line_address_of(address_of(sector[0], 1, 'h10, 6))] = 4'b1010;
+    read_wait(address_of(sector[0], 1, 'h10, 4));
+    read_wait(address_of(sector[0], 1, 'h10, 6));
+    ignored = new();
+    ignored.kind = 2'd3;
+    ignored.entry = 6'd1;
+    ignored.die = 3'd0;
+    ignored.status = 2'd0;
+    ignored.data = '1;
+    ignored.ready_cycle = cycle;
+    ignored.epoch = epoch;
+    die_output[0].push_back(ignored);
+    step(20);
+    read_wait(address_of(sector[0], 1, 'h10, 6));
+
+    // Single-bit error in way 1 of bank 1 set 20
+    write_wait(address_of(sector[0], 1, 'h20, 0));
+    write_wait(address_of(sector[1], 1, 'h20, 0));
+    write_wait(address_of(sector[2], 1, 'h20, 0));
+    arm_injection(1);
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h1, "ECC_INJECT armed");
+    write_wait(address_of(sector[1], 1, 'h20, 1));
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after a lookup");
+    read_wait(address_of(sector[1], 1, 'h20, 1));
+    read_wait(address_of(sector[0], 1, 'h20, 0));
+    write_wait(address_of(sector[1], 1, 'h20, 2));
+    read_wait(address_of(sector[2], 1, 'h20, 0));
+    expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'd3, "ECC_CORRECTED");
+
+    // Injection used up by a lookup that writes nothing
+    arm_injection(2);
+    read_wait(address_of(sector[2], 1, 'h20, 0));
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after a read hit");
+    read_wait(address_of(sector[0], 1, 'h20, 0));
+    arm_injection(3);
+    write_wait(address_of(sector[0], 1, 'h20, 3));
+    read_wait(address_of(sector[0], 1, 'h20, 3));
+
+    // Double-bit error in way 2, then the other ways of the set
+    arm_injection(2);
+    write_wait(address_of(sector[2], 1, 'h20, 7));
+    read_wait(address_of(sector[0], 1, 'h20, 0));
+    read_wait(address_of(sector[0], 1, 'h20, 0));
+    read_wait(address_of(sector[1], 1, 'h20, 1));
+    read_wait(address_of(sector[2], 1, 'h20, 7));
+    write_wait(address_of(sector[3], 1, 'h20, 4));
+    read_wait(address_of(sector[3], 1, 'h20, 4));
+    for (int k = 0; k < 8; k++) begin
+      other = fresh_tag();
+      write_wait(address_of(other, 1, 'h20, k));
+      read_wait(address_of(other, 1, 'h20, k));
+    end
+    check_counters();
+
+    // Second uncorrectable entry keeps the first log, a write answered TAGERR
+    arm_injection(2);
+    write_wait(address_of(sector[3], 4, 'h33, 2));
+    write_wait(address_of(sector[3], 4, 'h33, 9));
+    read_wait(address_of(sector[3], 4, 'h33, 9));
+    check_counters();
+    axi_write(REG_ECC_LOG, 32'h7FFF);
+    expected_log_valid = 1'b0;
+    expected_log = '0;
+    axi_write(REG_ECC_FATAL, 32'hFFFF, 4'b0011);
+    expected_fatal = 0;
+    axi_write(REG_ECC_CORRECTED, 32'hFFFF, 4'b0011);
+    expected_corrected = 0;
+    check_counters();
+
+    // Third one after the log was cleared, with a single error in another way
+    write_wait(address_of(sector[0], 5, 'h44, 0));
+    write_wait(address_of(sector[1], 5, 'h44, 0));
+    arm_injection(1);
+    write_wait(address_of(sector[0], 5, 'h44, 1));
+    arm_injection(2);
+    write_wait(address_of(sector[1], 5, 'h44, 1));
+    read_wait(address_of(sector[0], 5, 'h44, 0));
+    read_wait(address_of(sector[0], 5, 'h44, 1));
+    read_wait(address_of(sector[1], 5, 'h44, 1));
+    check_counters();
+  endtask
+
+  // Register map
+  task automatic run_registers();
+    logic [31:0] value;
+    mesh_request reads [$];
+    beat_item stray;
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h024, 12'h02C, 12'h034, 12'h040, 12'h100, 12'h830, 12'hFFC};
+    slice_id = 3'd5;
+    set_round_trip(32, 32);
+    power_on();
+
+    // Read-only registers
+    axi_write(REG_ID, 32'hFFFF_FFFF);
+    axi_write(REG_CONFIG, 32'hFFFF_FFFF);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    check_config();
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'hFFFF_FFFF, 32'h0, $sformatf("unmapped %03h", unmapped[i]));
+    end
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT");
+
+    // Counter strobes and clearing
+    for (int k = 0; k < 5; k++) begin
+      void'(send(new_request(k[0] ? OP_WRITE : OP_READ, address_in_other_slice(address_of(fresh_tag(), k, 'h10, k)))));
+    end
+    void'(send(new_request(2'd2, address_of(fresh_tag(), 1, 'h11, 0))));
+    wait_idle();
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd6, "DECODE_ERRORS");
+    axi_write(REG_DECODE_ERRORS, 32'hFFFF_FFFF, 4'b0000);
+    axi_write(REG_DECODE_ERRORS, 32'hFFFF_FFFF, 4'b1100);
+    axi_write(REG_DECODE_ERRORS, 32'h0000_0000, 4'b1111);
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd6, "DECODE_ERRORS after writes that clear nothing");
+    axi_write(REG_DECODE_ERRORS, 32'h0000_FFFF, 4'b0011);
+    expected_decode_errors = 0;
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd0, "DECODE_ERRORS after clearing");
+    for (int k = 0; k < 3; k++) begin
+      stray = new();
+      stray.id = 12'(k);
+      stray.last = k[0];
+      stray.data = '0;
+      stray.earliest = cycle;
+      stray.stray = 1'b1;
+      beat_queue.push_back(stray);
+    end
+    wait_idle();
+    expect_register(REG_DROPPED_BEATS, 32'hFFFF, 32'd3, "DROPPED_BEATS");
+    axi_write(REG_DROPPED_BEATS, 32'hFFFF_FFFF, 4'b1111);
+    expected_dropped_beats = 0;
+    check_counters();
+
+    // Read-write register with strobes and both channel orders
+    axi_write(REG_ECC_INJECT, 32'h2, 4'b0000);
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT without strobes");
+    axi_write(REG_ECC_INJECT, 32'h2, 4'b0001, 3, 0, 0);
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h2, "ECC_INJECT");
+    axi_write(REG_ECC_INJECT, 32'h1, 4'b0001, 0, 3, 4);
+    axi_read(REG_ECC_INJECT, value, 2, 5);
+    if (value[1:0] != 2'd1) begin
+      fail($sformatf("ECC_INJECT reads %0d", value[1:0]));
+    end
+    fork
+      axi_write(REG_ECC_INJECT, 32'hFFFF_FFFC);
+      axi_read(REG_ID, background_value);
+    join
+    if (background_value != 32'h4148_5301) begin
+      fail("ID read together with a write");
+    end
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after writing 0");
+
+    // Entries in use
+    for (int k = 0; k < 3; k++) begin
+      write_wait(address_of(fresh_tag(), 2 * k, 'h12, k));
+    end
+    set_round_trip(200, 200);
+    for (int k = 0; k < 3; k++) begin
+      reads.push_back(send_read(working_from_model(2 * k, 8'h12)));
+    end
+    foreach (reads[i]) begin
+      while (!reads[i].commanded) begin
+        @(posedge clk);
+      end
+    end
+    step(4);
+    expect_register(REG_STATUS, 32'hFF03, 32'h0303, "STATUS with three reads in flight");
+    set_round_trip(32, 32);
+    wait_idle();
+    expect_register(REG_STATUS, 32'hFF03, 32'h0003, "STATUS");
+
+    // A counter clears when any one of its bits is written 1
+    for (int k = 0; k < 6; k++) begin
+      void'(send(new_request(OP_READ, address_in_other_slice(address_of(fresh_tag(), k, 'h13, k)))));
+    end
+    wait_idle();
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd6, "DECODE_ERRORS");
+    axi_write(REG_DECODE_ERRORS, 32'h0000_0100, 4'b0010);
+    expected_decode_errors = 0;
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd0, "DECODE_ERRORS after writing 1 to bit 8");
+    void'(send(new_request(OP_READ, address_in_other_slice(address_of(fresh_tag(), 0, 'h13, 0)))));
+    wait_idle();
+    axi_write(REG_DECODE_ERRORS, 32'h0000_0001, 4'b0001);
+    expected_decode_errors = 0;
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd0, "DECODE_ERRORS after writing 1 to bit 0");
+  endtask
+
+  function automatic logic [45:0] working_from_model(int bank, logic [7:0] set);
+    for (int w = 0; w < 8; w++) begin
+      if (tags.valid[bank][set][w] != 16'b0) begin
+        for (int i = 0; i < 16; i++) begin
+          if (tags.valid[bank][set][w][i]) begin
+            return address_of(tags.tag[bank][set][w], bank, int'(set), i);
+          end
+        end
+      end
+    end
+    return '0;
+  endfunction
+
+  // Random traffic with long round trips and random back-pressure
+  task automatic run_random();
+    slice_id = 3'd2;
+    set_round_trip(32, 160);
+    tx_credit_budget = 12;
+    tx_credit_delay_low = 1;
+    tx_credit_delay_high = 8;
+    rx_gap_percent = 10;
+    rsp_ready_percent = 70;
+    ack_ready_percent = 75;
+    power_on();
+    build_pool(2, 12, 6);
+    fork
+      begin
+        repeat (3) begin
+          step(1500);
+          rsp_hold = 1'b1;
+          ack_hold = 1'b1;
+          step(80);
+          rsp_hold = 1'b0;
+          ack_hold = 1'b0;
+        end
+      end
+    join_none
+    random_traffic(1500, 2);
+    writeback_delay = 40;
+    set_round_trip(8, 48);
+    random_traffic(1500, 1);
+    writeback_delay = 0;
+  endtask
+
+  // Random traffic crowded into a few sets
+  task automatic run_random_hot();
+    slice_id = 3'd4;
+    set_round_trip(8, 40);
+    tx_credit_budget = 6;
+    tx_credit_delay_low = 1;
+    tx_credit_delay_high = 4;
+    rx_gap_percent = 20;
+    rsp_ready_percent = 60;
+    ack_ready_percent = 60;
+    decerr_percent = 2;
+    power_on();
+    pool_bank_count = 2;
+    build_pool(2, 10, 3);
+    random_traffic(2500, 0);
+  endtask
+
+  task automatic run_test();
+    case (run_name)
+      "workload": begin
+        max_cycles = 20000;
+        run_workload();
+      end
+      "latency": begin
+        max_cycles = 5000;
+        run_latency();
+      end
+      "reset_core": begin
+        max_cycles = 15000;
+        run_reset_core();
+      end
+      "reset_cfg": begin
+        max_cycles = 10000;
+        run_reset_cfg();
+      end
+      "collide": begin
+        max_cycles = 20000;
+        run_collide();
+      end
+      "evict": begin
+        max_cycles = 15000;
+        run_evict();
+      end
+      "backpressure": begin
+        max_cycles = 15000;
+        run_backpressure();
+      end
+      "errors": begin
+        max_cycles = 15000;
+        run_errors();
+      end
+      "registers": begin
+        max_cycles = 10000;
+        run_registers();
+      end
+      "random": begin
+        max_cycles = 30000;
+        run_random();
+      end
+      "random_hot": begin
+        max_cycles = 30000;
+        run_random_hot();
+      end
+      default: begin
+        fail($sformatf("unknown run %s", run_name));
+      end
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    logic [63:0] seed;
+    rng = new(64'h5eed_0001);
+    tags = new();
+    store = new();
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    seed = 64'h0;
+    for (int i = 0; i < run_name.len(); i++) begin
+      seed = mix64(seed ^ 64'(run_name[i]));
+    end
+    rng = new(seed);
+    run_test();
+  end
+
+endmodule
