@@ -6,64 +6,7 @@ all: tag_bank-abstract
 include flow/common/stages.mk
 PROJECT_DIR := $(CURDIR)
 
-# tag_bank settings
-# The platform's list is replaced on the command line, where it has to be. Clock gates stay
-# usable because the RTL instantiates them. DFFHQx4 has no scan twin, and scan flops are
-# swapped in by the flow rather than chosen by the tools.
-TAG_BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
-ORFS_ARGS_tag_bank = DONT_USE_CELLS='$(TAG_BANK_DONT_USE)'
-
-# SLVT is kept out of mapping, which would otherwise take it for every gate, and is left to
-# timing repair after placement.
-ORFS_ARGS_tag_bank_synth = DONT_USE_CELLS='$(TAG_BANK_DONT_USE) *_ASAP7_75t_SL'
-
-# tag_bank synthesis
-RESULT_tag_bank_synth = build/tag_bank/results/1_synth.odb
-TARGETS_tag_bank_synth = do-yosys-canonicalize do-yosys do-1_synth
-include flow/tag_bank/rtl.mk
-INPUTS_tag_bank_synth = $(TAG_BANK_RTL:$(CURDIR)/%=%) designs/tag_bank.json \
-	constraints/tag_bank.sdc flow/tag_bank/config.mk flow/tag_bank/rtl.mk
-
-# tag_bank floorplan
-RESULT_tag_bank_floorplan = build/tag_bank/results/2_floorplan.odb
-PREVIOUS_tag_bank_floorplan = synth
-TARGETS_tag_bank_floorplan = do-floorplan
-INPUTS_tag_bank_floorplan = flow/tag_bank/config.mk flow/tag_bank/floorplan.tcl \
-	flow/tag_bank/pins.tcl flow/tag_bank/macros.tcl flow/tag_bank/pdn.tcl \
-	flow/common/dont_use.tcl flow/common/scan_swap.tcl
-
-# tag_bank global placement and scan stitching
-RESULT_tag_bank_global-place = build/tag_bank/results/3_3_place_gp.odb
-PREVIOUS_tag_bank_global-place = floorplan
-TARGETS_tag_bank_global-place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-INPUTS_tag_bank_global-place = flow/tag_bank/config.mk flow/common/scan_stitch.tcl
-
-# tag_bank repair and detailed placement
-RESULT_tag_bank_place = build/tag_bank/results/3_place.odb
-PREVIOUS_tag_bank_place = global-place
-TARGETS_tag_bank_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-INPUTS_tag_bank_place = flow/tag_bank/config.mk flow/tag_bank/place.tcl
-
-# tag_bank views for the top
-RESULT_tag_bank_abstract = build/tag_bank/abstract/tag_bank.lef
-PREVIOUS_tag_bank_abstract = place
-TARGETS_tag_bank_abstract = do-abstract
-INPUTS_tag_bank_abstract = constraints/tag_bank.sdc flow/common/abstract.tcl \
-	flow/common/orfs_targets.mk
-
-$(foreach stage,synth floorplan global-place place abstract,$(eval $(call orfs_stage,tag_bank,$(stage))))
-
-# tag_bank reports
-.PHONY: tag_bank-report tag_bank-image
-tag_bank-report: tag_bank-place
-	$(call orfs,tag_bank) do-report
-
-tag_bank-image: tag_bank-place
-	$(call orfs,tag_bank) do-image
-
-.PHONY: clean-tag_bank
-clean-tag_bank:
-	rm -rf build/tag_bank
+-include flow/tag_bank/rules.mk
 
 # Flow check for CI
 # tag_bank through global placement, then fail on an unconstrained endpoint, a constraint

@@ -7,8 +7,10 @@
     "rtl/tag_sram.sv",
     "rtl/secded_encode.sv",
     "rtl/secded_decode.sv",
-    "rtl/tag_bank*.sv",
     "rtl/plru_tree.sv",
+    "rtl/tag_bank_plru.sv",
+    "rtl/tag_bank_way_check.sv",
+    "rtl/tag_bank.sv",
     "rtl/hasher.sv",
     "rtl/mesh_ingress.sv",
     "rtl/mesh_egress.sv",
@@ -18,25 +20,77 @@
     "rtl/retry_queue.sv",
     "rtl/forward_table.sv",
     "rtl/result_merge.sv",
+    "rtl/command_build.sv",
+    "rtl/lookup_record.sv",
+    "rtl/write_mirror.sv",
     "rtl/issue_stage.sv",
     "rtl/aphidel_hs.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aphidel_hs_tb",
-    "files": ["tb/aphidel_hs_model.sv", "tb/aphidel_hs_tb.sv"],
+    "files": [
+      "tb/aphidel_hs_model.sv",
+      "tb/aphidel_hs_tb.sv"
+    ],
     "inc": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=collide",
+      "+test=evict",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=registers",
+      "+test=random",
+      "+test=random_hot"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/aphidel_hs_model.sv",
-  "macros": ["fakeram_256x64", "tag_bank"],
+  "macros": [
+    "fakeram_256x64",
+    "tag_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/aphidel_hs/config.mk", "sdc": ["constraints/aphidel_hs_func.sdc", "constraints/aphidel_hs_shift.sdc"]},
-  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Processor Design in 3D Die-Stacking Technologies", "PicoServer: Using 3D Stacking Technology"]}
+  "flow": {
+    "config": "flow/aphidel_hs/config.mk",
+    "sdc": [
+      "constraints/aphidel_hs_func.sdc",
+      "constraints/aphidel_hs_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Processor Design in 3D Die-Stacking Technologies",
+      "PicoServer: Using 3D Stacking Technology"
+    ]
+  }
 }
