@@ -16,3 +16,12 @@ ci-flow: tag_bank-global-place
 	$(call orfs,tag_bank) do-flow-check
 
 -include flow/aphidel_hs/rules.mk
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Protocol models, run outside CI
+-include model/model.mk
+

@@ -38,7 +38,7 @@ Unit               Level      Job
                               queue, retry decision, resource checks, table
                               reservation, replay priority, same-set window,
                               pending-write mirror
-``forward_table``  top        ``FWD_ENTRIES`` entries in flops (32 built, 24 to
+``forward_table``  top        ``FWD_ENTRIES`` entries in flops (48 built, 24 to
                               48 accepted)
 ``retry_queue``    top        eight waiting requests in arrival order
 ``result_merge``   top        OR of the eight bank results, result register
@@ -571,9 +571,10 @@ per cycle with half reads, the entries in use are::
     entries = 0.5 x (11 + R) + 6
 
 The interface specification states 32 cycles as the largest round trip at
-full rate, which gives 27.5, about 28 entries. We build ``FWD_ENTRIES = 32``,
-a power of two that leaves some room, and the trial synthesis decides the
-final value inside the accepted range of 24 to 48.
+full rate, which gives 27.5, about 28 entries. The first synthesis of both
+levels came to about 152,000 cells with 32 entries, well below the 225,000
+planned, so we build ``FWD_ENTRIES = 48``, the accepted value nearest that
+total. The spare entries carry dirty evictions and longer round trips.
 
 =================  ==========================================
 ``FWD_ENTRIES``    Largest ``R`` at full rate
@@ -584,16 +585,16 @@ final value inside the accepted range of 24 to 48.
 =================  ==========================================
 
 The formula counts no write-backs. A dirty victim keeps its entry for about
-``R + 2`` cycles more, until its ``WB_ACK``. At ``R = 32`` the four spare
-entries of a 32-entry table carry about one dirty eviction in eight requests
-before the table limits the rate. These figures are estimates from the
+``R + 2`` cycles more, until its ``WB_ACK``. At ``R = 32`` the twenty spare
+entries of the 48-entry table carry about one dirty eviction in every two
+requests before the table limits the rate. These figures are estimates from the
 pipeline above.
 
 =========================  ======  =================  ===================================
 Structure                  Size    In use at full     Basis
                                    rate (estimate)
 =========================  ======  =================  ===================================
-Forwarding table           32      about 28           formula above, ``R = 32``
+Forwarding table           48      about 28           formula above, ``R = 32``
 Command-queue credits      16      about 7            held from cycle 1 until the header
                                                       leaves in cycle 8
 Acknowledge-queue credits  16      about 8            6 cycles for a read, about 10 for

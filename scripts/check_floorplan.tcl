@@ -142,20 +142,44 @@ if {$design eq "tag_bank"} {
   report_check macros/channels [expr {[llength $narrow] == 0}] "pin channels of $channels um, at least 8 um each"
 
   # Keep-outs around the SRAMs
-  set intruders 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
+  # No standard cell may sit within the macro halo that the flow settings give.
+  set halo_x 0.0
+  set halo_y 0.0
+  regexp -line {^\s*export\s+MACRO_ROWS_HALO_X\s*\??=\s*(\S+)} $settings -> halo_x
+  regexp -line {^\s*export\s+MACRO_ROWS_HALO_Y\s*\??=\s*(\S+)} $settings -> halo_y
+  report_check keepouts/settings [expr {$halo_x > 0 && $halo_y > 0}] "macro halo $halo_x x $halo_y um"
+  set margin_x [expr {round($halo_x * $dbu)}]
+  set margin_y [expr {round($halo_y * $dbu)}]
+  proc in_halo {box macros margin_x margin_y} {
     foreach macro $macros {
-      set keepout [[$macro getBBox] clone]
-      if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
-        incr intruders
+      set keepout [$macro getBBox]
+      if {[$box xMax] > [$keepout xMin] - $margin_x && [$box xMin] < [$keepout xMax] + $margin_x &&
+          [$box yMax] > [$keepout yMin] - $margin_y && [$box yMin] < [$keepout yMax] + $margin_y} {
+        return 1
       }
     }
+    return 0
   }
-  report_check keepouts [expr {$intruders == 0}] "$intruders cells overlap an SRAM"
+
+  # Rows are cut around every halo, so legalization can't put a cell there. Cells are judged once they
+  # are legal, since global placement still lets them overlap.
+  set rows {}
+  foreach row [$block getRows] {
+    if {[in_halo [$row getBBox] $macros $margin_x $margin_y]} {
+      lappend rows [$row getName]
+    }
+  }
+  report_check keepouts/rows [expr {[llength $rows] == 0}] "[llength $rows] rows within an SRAM's halo: [lrange $rows 0 4]"
+  if {![string match {*place_gp*} $::env(ODB)] && ![string match {*floorplan*} $::env(ODB)]} {
+    set intruders {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [in_halo [$inst getBBox] $macros $margin_x $margin_y]} {
+        lappend intruders [$inst getName]
+      }
+    }
+    report_check keepouts/cells [expr {[llength $intruders] == 0}] \
+      "[llength $intruders] cells within an SRAM's halo: [lrange $intruders 0 4]"
+  }
 
   set centre [expr {$die_width / 2}]
   check_pins req_* north [expr {$centre - 60}] [expr {$centre + 60}] {M5}
