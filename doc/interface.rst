@@ -208,8 +208,9 @@ Command    What the die does
            returns it as for ``READ``
 ``WRITE``  if ``cmd_writeback``: as for ``FILL``; then writes the two beats into
            the frame's line. Nothing is returned for the write itself
-``FLUSH``  answers with ``FLUSH_ACK`` once every earlier command to this die has
-           been answered
+``FLUSH``  discards any ``WRITE`` still waiting for its beats, then answers
+           with ``FLUSH_ACK`` once every earlier command to this die has been
+           answered
 =========  ==========================================================================
 
 The memory address of a sector is rebuilt from ``cmd_tag`` (or
@@ -222,7 +223,9 @@ every beat follows its header within two flits. For example, two writes W1 and
 W2 followed by a read R can go out as the flits (W1, W1 beat 0), (W2, W1 beat
 1), (R, W2 beat 0), (no header, W2 beat 1). The die takes the beats in that
 order and executes a ``WRITE`` once both of its beats have arrived, still in
-command order.
+command order. A core reset can stop the flits after a ``WRITE`` header and
+before its beats. No beat for that ``WRITE`` comes later, and the ``FLUSH``
+that follows the reset tells the die to drop it.
 
 D2D receive
 ~~~~~~~~~~~
@@ -251,8 +254,11 @@ The slice has a receive buffer of eight flits and gives the controller eight
 credits after a core reset. Every flit uses one credit, and the slice returns
 the credit when the flit has been consumed: a ``DATA`` flit when its beat
 leaves the buffer for the ``mesh_rsp`` output register, an acknowledge within
-two cycles of its arrival. At most one credit is returned per cycle. The
-controller may send a flit only while it holds a credit. The two ``DATA``
+two cycles of its arrival. At most one credit is returned per cycle, so
+owed credits are returned one a cycle, in no set order, with no idle cycle
+while any is owed. An acknowledge's credit can therefore come a few cycles
+late while beats are leaving. The controller may send a flit only while it
+holds a credit. The two ``DATA``
 flits of one command come beat 0 first.
 
 Largest die round trip

@@ -65,7 +65,7 @@ done < <(cat "$out/source_checks.txt" "$out/flow_checks.txt" | grep -E '^(pass|F
 
 # Early sign-off on what was placed and synthesized
 placed=build/tag_bank/results/3_3_place_gp.odb
-netlist=build/aphidel_hs/results/1_synth.v
+netlist=build/aphidel_hs/results/1_2_yosys.v
 run_step early_tag_bank signoff run signoff/tag_bank.toml --early "$placed" --out "$out/early_tag_bank"
 run_step early_aphidel_hs signoff run signoff/aphidel_hs.toml --early "$netlist" --out "$out/early_aphidel_hs"
 
