@@ -6,7 +6,7 @@
 module aphidel_hs
   import aphidel_pkg::*;
 #(
-  parameter int FWD_ENTRIES = 32
+  parameter int FWD_ENTRIES = 48
 ) (
   // clocks, resets and test
   input  logic                        clk,

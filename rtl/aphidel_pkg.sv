@@ -19,7 +19,6 @@ package aphidel_pkg;
   localparam int DIE_COUNT = 8;
 
   // Mesh opcodes and acknowledge status
-  localparam logic [1:0] MESH_READ = 2'd0;
   localparam logic [1:0] MESH_WRITE = 2'd1;
   localparam logic [1:0] STATUS_OKAY = 2'd0;
   localparam logic [1:0] STATUS_DECERR = 2'd1;

@@ -9,7 +9,7 @@
 module cfg_regs
   import aphidel_pkg::*;
 #(
-  parameter int FWD_ENTRIES = 32
+  parameter int FWD_ENTRIES = 48
 ) (
   input  logic        clk,
   input  logic        rst,

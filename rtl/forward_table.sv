@@ -6,7 +6,7 @@
 module forward_table
   import aphidel_pkg::*;
 #(
-  parameter int FWD_ENTRIES = 32
+  parameter int FWD_ENTRIES = 48
 ) (
   input  logic                   clk,
   input  logic                   rst,
