@@ -32,12 +32,10 @@ run_step() {
 }
 
 # Source checks
-# Mutants repeat every bench run many times, so they run at the top only, where the draw covers the
-# partition's modules too. The partition's own run checks its bench where it stands.
 source_checks() {
   run_step signoff_aphidel_hs signoff run signoff/aphidel_hs.toml --only lock,design,bench,mutants \
     --out "$out/signoff_aphidel_hs"
-  run_step signoff_tag_bank signoff run signoff/tag_bank.toml --only lock,design,bench \
+  run_step signoff_tag_bank signoff run signoff/tag_bank.toml --only lock,design,bench,mutants \
     --out "$out/signoff_tag_bank"
 }
 

@@ -1,0 +1,105 @@
+# Flat timing of the top with the eight partitions linked in, at the slow and fast corners
+# Usage: MODE=func|shift [PARASITICS=none] sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# PARASITICS=none times placed netlists with ideal clocks and no wires. Its figures are labelled and are
+# never sign-off figures.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
+set label [expr {$parasitics eq "none" ? " (no parasitics, ideal clocks)" : ""}]
+
+proc input {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {text} {
+  puts "FAIL flat_timing $::mode$::label $text"
+  exit 1
+}
+
+set top_netlist [input TOP_NETLIST build/aphidel_hs/results/6_final.v]
+set partition_netlist [input PARTITION_NETLIST build/tag_bank/results/6_final.v]
+set top_spef [input TOP_SPEF build/aphidel_hs/results/6_final.spef]
+set partition_spef [input PARTITION_SPEF build/tag_bank/results/6_final.spef]
+set sdc constraints/aphidel_hs_$mode.sdc
+set out [input FLAT_OUT build/own/flat_timing]
+
+set needed [list $top_netlist $partition_netlist $sdc]
+if {$parasitics ne "none"} {
+  lappend needed $top_spef $partition_spef
+}
+foreach file $needed {
+  if {![file readable $file]} {
+    fail "missing $file"
+  }
+}
+file mkdir $out
+
+if {[catch {
+  # Libraries
+  # The flow's cell libraries in all three flavours. The SRAM has only a typical view, which the SDC
+  # derates at both corners.
+  set nldm /opt/orfs/flow/platforms/asap7/lib/NLDM
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach flavour {RVT LVT SLVT} {
+      foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        read_liberty -corner $corner [glob $nldm/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${version}.lib*]
+      }
+    }
+    read_liberty -corner $corner $nldm/fakeram_256x64.lib
+  }
+
+  # Netlists
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
+  link_design aphidel_hs
+  set banks [get_cells -quiet u_bank*]
+  if {[llength $banks] != 8} {
+    error "[llength $banks] partition instances u_bank* linked, expected 8"
+  }
+
+  # Parasitics
+  # One extraction serves both corners. Each partition copy takes the partition's own SPEF.
+  if {$parasitics ne "none"} {
+    foreach corner {ss ff} {
+      read_spef -corner $corner $top_spef
+      for {set bank 0} {$bank < 8} {incr bank} {
+        read_spef -corner $corner -path u_bank$bank $partition_spef
+      }
+    }
+    set ::clock_tree_built 1
+  }
+
+  read_sdc $sdc
+  if {$parasitics ne "none"} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # Slack by corner
+  set negative 0
+  set figures {}
+  foreach corner {ss ff} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    puts [format "%-5s %-2s setup WNS %8.1f ps  TNS %10.1f ps  hold %7.1f ps%s" $mode $corner $setup $tns $hold $label]
+    lappend figures [format "%s setup %.1f hold %.1f" $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr negative
+    }
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+      > $out/${mode}_${corner}_setup.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
+      > $out/${mode}_${corner}_hold.rpt
+  }
+} message]} {
+  fail "could not run: $message"
+}
+
+if {$negative} {
+  fail "negative slack: [join $figures {, }] ps, paths in $out"
+}
+puts "pass flat_timing $mode$label [join $figures {, }] ps"
