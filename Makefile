@@ -22,6 +22,11 @@ ci-flow: tag_bank-global-place
 ci:
 	scripts/ci.sh
 
+# Every level to GDS, then the sign-off command and the own checks, outside CI
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # Protocol models, run outside CI
 -include model/model.mk
 

@@ -176,7 +176,8 @@ model run by ``make model``, or a project check.
      - medium
      - The interface specification states that beats come from the cycle
        after the handshake, and a testbench assertion checks it.
-     - testbench assertion in all runs, ``+test=random``
+     - testbench assertion in all runs, ``+test=latency`` (beat 0 in the
+       first allowed cycle)
    * - 19
      - The full request rate depends on how fast the dies answer, which was
        not stated, so the table size could not be checked.

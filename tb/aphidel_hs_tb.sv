@@ -130,7 +130,13 @@ module aphidel_hs_tb;
     int beats_accepted;
     bit commanded;
     longint command_cycle;
+    logic [1:0] command_op;
+    bit command_writeback;
+    logic [15:0] command_dirty;
+    logic [21:0] command_victim_tag;
+    logic [5:0] command_wb_entry;
     logic [2:0] die;
+    longint first_beat_cycle;
     bit write_sent;
     longint write_sent_cycle;
     bit rx_seen [2];
@@ -152,6 +158,7 @@ module aphidel_hs_tb;
       beat_delay = 1;
       beat_gap = 0;
       not_before = 0;
+      first_beat_cycle = -1;
       data = pattern_line({32'(serial_number), request_addr[31:0]});
     endfunction
   endclass
@@ -162,6 +169,7 @@ module aphidel_hs_tb;
     way_claim claim;
     int data_flits;
     logic [35:0] sector;
+    longint command_cycle;
   endclass
 
   class beat_item;
@@ -186,8 +194,16 @@ module aphidel_hs_tb;
     logic [21:0] victim_tag;
     logic [15:0] dirty;
     line_t data;
+    int beats;
+    bit abandoned;
     longint execute_at;
     int epoch;
+  endclass
+
+  class owed_write;
+    die_command command;
+    mesh_request owner;
+    longint header_flit;
   endclass
 
   class die_response;
@@ -231,6 +247,8 @@ module aphidel_hs_tb;
   bit flush_sent [8];
   int flush_count = 0;
   int flush_acks = 0;
+  int stale_after_flush = 0;
+  int writes_dropped_by_flush = 0;
   longint last_flush_ack_cycle = 0;
   bit flush_executed [8];
   bit cfg_in_reset = 1'b1;
@@ -249,6 +267,7 @@ module aphidel_hs_tb;
   int ack_ready_percent = 100;
   bit rsp_hold = 1'b0;
   bit ack_hold = 1'b0;
+  bit ready_waits_for_valid = 1'b0;
   bit beats_hold = 1'b0;
   int expected_dropped_beats = 0;
   int expected_decode_errors = 0;
@@ -270,7 +289,11 @@ module aphidel_hs_tb;
   mesh_request line_reader [line_address_t];
   bit writeback_sectors [logic [35:0]];
   int data_in_slice = 0;
-  longint early_credit_cycle = -1;
+  int rx_pulses = 0;
+  bit rx_pulse_now = 1'b0;
+  int rx_credits_due = 0;
+  longint rx_ack_deadlines [$];
+  longint rx_data_deadlines [$];
   mesh_request write_on_link;
   logic [1:0] ecc_state [int];
   int inject_pending = 0;
@@ -308,8 +331,8 @@ module aphidel_hs_tb;
   int tx_credit_delay_high = 1;
   bit tx_credit_hold = 1'b0;
   int tx_available = 0;
-  die_command tx_partial;
-  mesh_request tx_partial_owner;
+  owed_write tx_owed [$];
+  longint tx_flit_count = 0;
   int rx_credits = 0;
   int rx_gap_percent = 0;
   int rx_round_robin = 0;
@@ -768,6 +791,7 @@ module aphidel_hs_tb;
       use_writeback.writeback = 1'b1;
       use_writeback.claim = new(way, 1'b1);
       use_writeback.data_flits = 0;
+      use_writeback.command_cycle = cycle;
       use_writeback.sector = victim_sector(victim_tag, bank, set);
       writeback_sectors[use_writeback.sector] = 1'b1;
       claims[key].push_back(use_writeback.claim);
@@ -775,28 +799,44 @@ module aphidel_hs_tb;
     end
     r.commanded = 1'b1;
     r.command_cycle = cycle;
+    r.command_op = op;
+    r.command_writeback = writeback;
+    r.command_dirty = dirty;
+    r.command_victim_tag = victim_tag;
+    r.command_wb_entry = wb_entry;
     r.die = die;
     if (measure_latency && int'(cycle - r.accepted_cycle) > forward_latency_max) begin
       forward_latency_max = int'(cycle - r.accepted_cycle);
     end
     if (op == CMD_WRITE) begin
-      if (flit[255:0] != r.data[255:0]) begin
-        fail($sformatf("%s beat 0 differs from the data of %s", name, describe(r)));
-      end
       write_on_link = r;
     end
   endfunction
 
   // Transmit flit
+  function automatic int beats_owed();
+    int count;
+    count = 0;
+    foreach (tx_owed[i]) begin
+      count += 2 - tx_owed[i].command.beats;
+    end
+    return count;
+  endfunction
+
   function automatic void receive_tx_flit(logic [353:0] flit);
     bit data_valid;
     bit cmd_valid;
     logic [1:0] op;
+    int owed;
+    int beat;
     die_command command;
+    owed_write pending;
+    mesh_request owner;
     data_valid = flit[256];
     cmd_valid = flit[257];
     op = flit[259:258];
     last_progress = cycle;
+    tx_flit_count++;
     if (trace) begin
       $display("[%0d] d2d_tx header %0d op %0d die %0d tag %06h line %0d, data %0d %h", cycle, cmd_valid, op,
                flit[262:260], flit[315:294], flit[293:290], data_valid, flit[63:0]);
@@ -811,93 +851,107 @@ module aphidel_hs_tb;
       fail("flit on d2d_tx with neither a header nor data");
     end
 
-    // Second beat of a WRITE
-    if (tx_partial != null) begin
-      if (!data_valid) begin
-        fail("flit after a WRITE carries no data beat");
-      end
-      if (cmd_valid && op == CMD_WRITE) begin
-        fail("flit carrying a WRITE's beat 1 carries another WRITE");
-      end
-      tx_partial.data[511:256] = flit[255:0];
-      if (tx_partial_owner != null) begin
-        if (flit[255:0] != tx_partial_owner.data[511:256]) begin
-          fail($sformatf("beat 1 on d2d_tx differs from the data of %s", describe(tx_partial_owner)));
+    // Header
+    owed = beats_owed();
+    if (cmd_valid && op == CMD_WRITE && owed >= 2) begin
+      fail($sformatf("WRITE header sent while %0d beats of earlier writes are still owed", owed));
+    end
+    if (cmd_valid) begin
+      command = new();
+      command.op = op;
+      command.die = flit[262:260];
+      command.entry = flit[268:263];
+      command.writeback = flit[269];
+      command.wb_entry = flit[275:270];
+      command.bank = flit[281:279];
+      command.set = flit[289:282];
+      command.line = flit[293:290];
+      command.tag = flit[315:294];
+      command.victim_tag = flit[337:316];
+      command.dirty = flit[353:338];
+      command.data = '0;
+      command.beats = 0;
+      command.abandoned = 1'b0;
+      // A command sent just after rst_n asserts belongs to no request, so its answers are ignored
+      command.epoch = (core_in_reset && op != CMD_FLUSH) ? -1 : epoch;
+      command.execute_at = cycle;
+      owner = null;
+
+      if (op == CMD_FLUSH) begin
+        if (!core_in_reset || release_cycle < 0 || slice_ready) begin
+          fail("FLUSH outside the reset sequence");
         end
-        tx_partial_owner.write_sent = 1'b1;
-        tx_partial_owner.write_sent_cycle = cycle;
-        if (measuring) begin
-          measured_write_lines++;
+        if (cycle < release_cycle + 256) begin
+          fail($sformatf("FLUSH %0d cycles after the release, before the tag sweep", cycle - release_cycle));
         end
-      end
-      die_queue_push(tx_partial);
-      tx_partial = null;
-      tx_partial_owner = null;
-    end else if (data_valid && !(cmd_valid && op == CMD_WRITE)) begin
-      fail("data beat on d2d_tx without a WRITE");
-    end
-
-    if (!cmd_valid) begin
-      return;
-    end
-    command = new();
-    command.op = op;
-    command.die = flit[262:260];
-    command.entry = flit[268:263];
-    command.writeback = flit[269];
-    command.wb_entry = flit[275:270];
-    command.bank = flit[281:279];
-    command.set = flit[289:282];
-    command.line = flit[293:290];
-    command.tag = flit[315:294];
-    command.victim_tag = flit[337:316];
-    command.dirty = flit[353:338];
-    command.data = '0;
-    // A command sent just after rst_n asserts belongs to no request, so its answers are ignored
-    command.epoch = (core_in_reset && op != CMD_FLUSH) ? -1 : epoch;
-    command.execute_at = cycle;
-
-    if (op == CMD_FLUSH) begin
-      if (!core_in_reset || release_cycle < 0 || slice_ready) begin
-        fail("FLUSH outside the reset sequence");
-      end
-      if (cycle < release_cycle + 256) begin
-        fail($sformatf("FLUSH %0d cycles after the release, before the tag sweep", cycle - release_cycle));
-      end
-      if (flush_sent[command.die]) begin
-        fail($sformatf("second FLUSH to die %0d", command.die));
-      end
-      if (flit[269:263] != 0 || flit[353:279] != 0) begin
-        fail("FLUSH with command fields set");
-      end
-      flush_sent[command.die] = 1'b1;
-      flush_count++;
-      die_queue_push(command);
-      return;
-    end
-
-    if (core_in_reset) begin
-      if (release_cycle >= 0 || cycle >= reset_cycle + RESET_GRACE) begin
-        fail("command other than FLUSH while the slice is not ready");
-      end
-      if (op == CMD_WRITE) begin
-        command.data[255:0] = flit[255:0];
-        tx_partial = command;
-        tx_partial_owner = null;
+        if (flush_sent[command.die]) begin
+          fail($sformatf("second FLUSH to die %0d", command.die));
+        end
+        if (flit[269:263] != 0 || flit[353:279] != 0) begin
+          fail("FLUSH with command fields set");
+        end
+        flush_sent[command.die] = 1'b1;
+        flush_count++;
+        foreach (die_queue[command.die][i]) begin
+          if (die_queue[command.die][i].op == CMD_WRITE && die_queue[command.die][i].beats < 2) begin
+            die_queue[command.die][i].abandoned = 1'b1;
+            writes_dropped_by_flush++;
+          end
+        end
+      end else if (core_in_reset) begin
+        if (release_cycle >= 0 || cycle >= reset_cycle + RESET_GRACE) begin
+          fail("command other than FLUSH while the slice is not ready");
+        end
       end else begin
-        die_queue_push(command);
+        write_on_link = null;
+        check_command(flit);
+        owner = write_on_link;
       end
-      return;
+
+      // The die queues every command in header order, and a WRITE waits there for its beats
+      die_queue_push(command);
+      if (op == CMD_WRITE) begin
+        pending = new();
+        pending.command = command;
+        pending.owner = owner;
+        pending.header_flit = tx_flit_count;
+        tx_owed.push_back(pending);
+      end
     end
 
-    write_on_link = null;
-    check_command(flit);
-    if (op == CMD_WRITE) begin
-      command.data[255:0] = flit[255:0];
-      tx_partial = command;
-      tx_partial_owner = write_on_link;
-    end else begin
-      die_queue_push(command);
+    // Data beat, always the oldest one owed
+    if (data_valid) begin
+      if (tx_owed.size() == 0) begin
+        fail("data beat on d2d_tx while no WRITE owes one");
+      end
+      pending = tx_owed[0];
+      beat = pending.command.beats;
+      pending.command.data[beat * 256 +: 256] = flit[255:0];
+      pending.command.beats++;
+      owner = pending.owner;
+      if (owner != null) begin
+        if (flit[255:0] != owner.data[beat * 256 +: 256]) begin
+          fail($sformatf("beat %0d on d2d_tx differs from the data of %s", beat, describe(owner)));
+        end
+        if (beat == 1) begin
+          owner.write_sent = 1'b1;
+          owner.write_sent_cycle = cycle;
+          if (measuring) begin
+            measured_write_lines++;
+          end
+        end
+      end
+      if (beat == 1) begin
+        void'(tx_owed.pop_front());
+      end
+    end
+
+    // Each beat follows its header within two flits
+    foreach (tx_owed[i]) begin
+      if (tx_flit_count >= tx_owed[i].header_flit + 2) begin
+        fail($sformatf("beat %0d of a WRITE %0d flits after its header has not been sent",
+                       tx_owed[i].command.beats, tx_flit_count - tx_owed[i].header_flit));
+      end
     end
   endfunction
 
@@ -1026,7 +1080,13 @@ module aphidel_hs_tb;
   function automatic void dies_execute();
     for (int d = 0; d < 8; d++) begin
       while (die_queue[d].size() > 0 && die_queue[d][0].execute_at <= cycle) begin
-        die_execute(die_queue[d].pop_front());
+        if (die_queue[d][0].abandoned) begin
+          void'(die_queue[d].pop_front());
+        end else if (die_queue[d][0].op == CMD_WRITE && die_queue[d][0].beats < 2) begin
+          break;
+        end else begin
+          die_execute(die_queue[d].pop_front());
+        end
       end
     end
   endfunction
@@ -1037,7 +1097,7 @@ module aphidel_hs_tb;
         return 1'b0;
       end
     end
-    return tx_partial == null;
+    return tx_owed.size() == 0;
   endfunction
 
   // Receive link arbitration
@@ -1074,6 +1134,9 @@ module aphidel_hs_tb;
       end
       return;
     end
+    if (response.epoch != epoch && flush_count > 0) begin
+      stale_after_flush++;
+    end
     if (response.epoch != epoch || response.kind == 2'd3) begin
       return;
     end
@@ -1082,6 +1145,9 @@ module aphidel_hs_tb;
     end
     usage = entries[int'(response.entry)];
     if (response.kind == RSP_WB_ACK) begin
+      if (int'(cycle - usage.command_cycle) > round_trip_max) begin
+        round_trip_max = int'(cycle - usage.command_cycle);
+      end
       usage.claim.freed_cycle = cycle;
       writeback_sectors.delete(usage.sector);
       entries.delete(int'(response.entry));
@@ -1140,6 +1206,7 @@ module aphidel_hs_tb;
     end
     r.response_beats++;
     data_in_slice--;
+    rx_data_deadlines.push_back(cycle + 1);
     if (beat == 1) begin
       if (r.claim != null) begin
         r.claim.freed_cycle = cycle;
@@ -1266,20 +1333,24 @@ module aphidel_hs_tb;
     expected_decode_errors = 0;
     tags.clear();
     rx_credits = 0;
+    rx_pulses = 0;
+    rx_credits_due = 0;
+    rx_ack_deadlines.delete();
+    rx_data_deadlines.delete();
     for (int d = 0; d < 8; d++) begin
       flush_sent[d] = 1'b0;
       flush_executed[d] = 1'b0;
     end
     flush_count = 0;
     flush_acks = 0;
+    stale_after_flush = 0;
+    writes_dropped_by_flush = 0;
   endfunction
 
   function automatic void core_reset_released();
     release_cycle = cycle;
-    if (tx_partial != null) begin
-      tx_partial = null;
-      tx_partial_owner = null;
-    end
+    // No beat comes for a WRITE cut off by the reset, and its die drops it at the FLUSH
+    tx_owed.delete();
     tx_available = 0;
     tx_credits_to_grant = tx_credit_budget;
     tx_grant_start = cycle + 8;
@@ -1361,8 +1432,13 @@ module aphidel_hs_tb;
       end
     end
     if (item != null) begin
-      if (item.owner != null && item.owner.accepted_cycle >= cycle) begin
-        fail("bench presents a write beat before the cycle after its request");
+      // Write beats only from the cycle after their request handshake
+      if (item.owner != null && !item.stray) begin
+        assert (item.owner.accepted_cycle > 0 && item.owner.accepted_cycle < cycle)
+        else fail($sformatf("bench presents a beat of %s before the cycle after its handshake", describe(item.owner)));
+        if (!item.last && item.owner.first_beat_cycle < 0) begin
+          item.owner.first_beat_cycle = cycle;
+        end
       end
       mesh_wdat_valid = 1'b1;
       mesh_wdat_id = item.id;
@@ -1372,8 +1448,11 @@ module aphidel_hs_tb;
     beat_fire = mesh_wdat_valid && mesh_wdat_ready;
 
     // Response and acknowledge ready
-    mesh_rsp_ready = rst_n && !rsp_hold && rng.chance(rsp_ready_percent);
-    mesh_ack_ready = rst_n && !ack_hold && rng.chance(ack_ready_percent);
+    // A mesh may wait for valid before it raises ready
+    mesh_rsp_ready = rst_n && !rsp_hold && (mesh_rsp_valid || !ready_waits_for_valid) &&
+                     rng.chance(rsp_ready_percent);
+    mesh_ack_ready = rst_n && !ack_hold && (mesh_ack_valid || !ready_waits_for_valid) &&
+                     rng.chance(ack_ready_percent);
     rsp_fire = mesh_rsp_valid && mesh_rsp_ready;
     ack_fire = mesh_ack_valid && mesh_ack_ready;
 
@@ -1472,10 +1551,15 @@ module aphidel_hs_tb;
       d2d_rx_flit = {response.status, response.die, response.beat, response.entry, response.kind,
                      response.data};
       rx_credits--;
+      if (response.kind == RSP_WB_ACK || response.kind == RSP_FLUSH_ACK) begin
+        rx_ack_deadlines.push_back(cycle + 2);
+      end
       deliver_response(response);
     end
-    if (d2d_rx_credit && rst_n) begin
+    rx_pulse_now = d2d_rx_credit && rst_n;
+    if (rx_pulse_now) begin
       rx_credits++;
+      rx_pulses++;
       if (trace) begin
         $display("[%0d] receive credit returned, %0d held, %0d DATA flits in the slice", cycle, rx_credits,
                  data_in_slice);
@@ -1620,13 +1704,25 @@ module aphidel_hs_tb;
     drive_mesh();
     drive_axi();
 
-    // Receive credits never exceed the free buffer space
+    // Receive credits. The buffer and the mesh_rsp register bound them from above. Each
+    // acknowledge and each beat taken by the mesh owes one, and while any is owed a credit
+    // must go back in every cycle, because at most one is returned per cycle.
     if (rx_credits > 8) begin
       fail("slice returned more than eight receive credits");
     end
-    if (slice_ready && rx_credits + data_in_slice > 8 && early_credit_cycle < 0) begin
-      early_credit_cycle = cycle;
-      $display("[%0d] receive credit returned before its DATA beat was accepted on mesh_rsp", cycle);
+    if (slice_ready && rx_credits + data_in_slice > 9) begin
+      fail("receive credit returned for a DATA flit still in the receive buffer");
+    end
+    while (rx_ack_deadlines.size() > 0 && rx_ack_deadlines[0] <= cycle) begin
+      void'(rx_ack_deadlines.pop_front());
+      rx_credits_due++;
+    end
+    while (rx_data_deadlines.size() > 0 && rx_data_deadlines[0] <= cycle) begin
+      void'(rx_data_deadlines.pop_front());
+      rx_credits_due++;
+    end
+    if (slice_ready && 8 + rx_credits_due > rx_pulses - int'(rx_pulse_now) && !rx_pulse_now) begin
+      fail($sformatf("no receive credit returned with %0d owed", 8 + rx_credits_due - rx_pulses));
     end
 
     // Progress
@@ -1781,12 +1877,29 @@ module aphidel_hs_tb;
     if (entries.size() != 0) begin
       fail($sformatf("%0d table entries still in flight at the end", entries.size()));
     end
-    if (early_credit_cycle >= 0) begin
-      fail($sformatf("receive credit returned early, first in cycle %0d", early_credit_cycle));
-    end
     $display("%0d requests, %0d cycles", completed_count, cycle);
     $display("BENCH PASS");
     $finish(0);
+  endtask
+
+  function automatic int lowest_line(logic [15:0] lines);
+    for (int i = 0; i < 16; i++) begin
+      if (lines[i]) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Sets of eight sectors, each with one dirty line
+  task automatic fill_dirty_sets(int first_bank, logic [7:0] first_set, int count);
+    for (int k = 0; k < count; k++) begin
+      for (int n = 0; n < 8; n++) begin
+        wait_queue(2);
+        void'(send_write(address_of(fresh_tag(), (first_bank + k) % 8, int'(first_set) + k, n)));
+      end
+    end
+    wait_idle();
   endtask
 
   // Tags in use
@@ -2089,12 +2202,18 @@ module aphidel_hs_tb;
     read_wait(address_of(fresh_tag(), 1, 'h21, 7));
     read_wait(address_of(tag_c, 1, 'h21, 2));
 
-    // Data presented while the next request is presented
+    // Beat 0 in the first cycle allowed, while the next request is presented
     for (int k = 0; k < 4; k++) begin
       w = send_write(address_of(fresh_tag(), 4, 'h40 + k, 1));
       r = send_read(address_of(tag_a, 1, 'h21, 3));
       wait_done(w);
       wait_done(r);
+      if (w.first_beat_cycle != w.accepted_cycle + 1) begin
+        fail($sformatf("beat 0 of %s presented in cycle %0d", describe(w), w.first_beat_cycle));
+      end
+      if (r.accepted_cycle != w.accepted_cycle + 1) begin
+        fail("the read after a write was not accepted with the write's beat 0");
+      end
     end
     w = new_request(OP_WRITE, address_of(fresh_tag(), 6, 'h50, 12));
     w.beat_delay = 3;
@@ -2113,6 +2232,11 @@ module aphidel_hs_tb;
   task automatic run_reset_core();
     mesh_request held;
     mesh_request first;
+    mesh_request hit;
+    mesh_request miss;
+    mesh_request filler;
+    mesh_request cut;
+    logic [21:0] stale_tags [8];
     int dropped;
     slice_id = 3'd3;
     set_round_trip(60, 60);
@@ -2173,6 +2297,60 @@ module aphidel_hs_tb;
     if (expected_dropped_beats != 1) begin
       fail($sformatf("the held second beat was presented %0d times", expected_dropped_beats));
     end
+
+    // A READ and a write-back still at their dies when rst_n pulses. The dies answer after the
+    // sweep, between the FLUSH and its FLUSH_ACK, and nothing new may complete from those answers.
+    for (int k = 0; k < 8; k++) begin
+      stale_tags[k] = fresh_tag();
+      write_wait(address_of(stale_tags[k], 6, 'hD0, 2));
+    end
+    set_round_trip(300, 300);
+    hit = send_read(address_of(stale_tags[3], 6, 'hD0, 2));
+    miss = send_read(address_of(fresh_tag(), 6, 'hD0, 4));
+    while (!hit.commanded || !miss.commanded) begin
+      @(posedge clk);
+    end
+    if (hit.command_op != CMD_READ || !miss.command_writeback) begin
+      fail("the reset case has no READ or no write-back in flight");
+    end
+    set_round_trip(32, 32);
+
+    // A WRITE that takes the last transmit credit, so its beat 1 is cut off by the reset
+    tx_credit_hold = 1'b1;
+    for (int k = 0; tx_available > 1; k++) begin
+      filler = send_read(address_of(fresh_tag(), k % 8, 'hD1, k % 16));
+      while (!filler.commanded) begin
+        @(posedge clk);
+      end
+    end
+    cut = send_write(address_of(stale_tags[5], 6, 'hD0, 6));
+    while (!cut.commanded) begin
+      @(posedge clk);
+    end
+    step(2);
+    if (tx_owed.size() != 1 || tx_owed[0].command.beats != 1) begin
+      fail("the WRITE before the reset owes no beat");
+    end
+    skew(0.3);
+    rst_n = 1'b0;
+    step(5);
+    skew(0.3);
+    rst_n = 1'b1;
+    tx_credit_hold = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      void'(send_read(address_of(stale_tags[k], 6, 'hD0, 2)));
+      void'(send_write(address_of(stale_tags[k], 6, 'hD0, 4)));
+    end
+    wait_ready();
+    $display("%0d old answers dropped between FLUSH and FLUSH_ACK", stale_after_flush);
+    if (stale_after_flush < 5) begin
+      fail($sformatf("only %0d old answers came between FLUSH and FLUSH_ACK", stale_after_flush));
+    end
+    if (writes_dropped_by_flush != 1) begin
+      fail($sformatf("%0d WRITEs waiting for beats were dropped by a FLUSH", writes_dropped_by_flush));
+    end
+    random_traffic(100, 0);
+    wait_idle();
   endtask
 
   // Configuration reset in mid-traffic
@@ -2254,6 +2432,7 @@ module aphidel_hs_tb;
     mesh_request stream [$];
     longint start;
     int start_count;
+    int evictions;
     slice_id = 3'd1;
     set_round_trip(32, 32);
     power_on();
@@ -2385,6 +2564,33 @@ module aphidel_hs_tb;
     end
     wait_idle();
 
+    // Late write-backs under full-rate traffic. The victim of each eviction is read at once
+    // and waits at the head of the retry queue until the WB_ACK, while spread reads finish.
+    fill_dirty_sets(0, 8'hA8, 4);
+    evictions = 0;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    for (int n = 0; n < 24; n++) begin
+      next_writeback_delay = 80;
+      r = send_read(address_of(fresh_tag(), n % 4, 'hA8 + n % 4, 12));
+      while (!r.commanded) begin
+        @(posedge clk);
+      end
+      if (r.command_writeback) begin
+        evictions++;
+        w = send_read(address_of(r.command_victim_tag, n % 4, 'hA8 + n % 4, lowest_line(r.command_dirty)));
+        wait_done(w);
+      end
+      next_writeback_delay = 0;
+    end
+    background_on = 1'b0;
+    wait_idle();
+    if (evictions < 12) begin
+      fail($sformatf("only %0d of 24 misses under load evicted a dirty sector", evictions));
+    end
+
     // Same again with the read first
     set_round_trip(200, 200);
     stream.delete();
@@ -2407,6 +2613,7 @@ module aphidel_hs_tb;
   // Evictions behind late write-back acknowledges
   task automatic run_evict();
     logic [21:0] sector [8];
+    logic [21:0] third [8];
     logic [21:0] victim;
     logic [21:0] second;
     logic [2:0] way;
@@ -2444,19 +2651,40 @@ module aphidel_hs_tb;
       fail("a read of the evicted sector was forwarded before its WB_ACK");
     end
 
-    // Three requests behind an eviction: A evicts V, B reads V line 0 and evicts U, C writes V line 1
-    way = tags.victim_way(3'd2, 8'hB0, 8'h0);
-    victim = tags.tag[2][8'hB0][way];
+    // Same set, back to back: A misses and evicts V, B reads V line 0, waits for the write-back,
+    // misses and evicts U, and C writes V line 1
+    for (int k = 0; k < 8; k++) begin
+      third[k] = fresh_tag();
+      write_wait(address_of(third[k], 2, 'hB4, 0));
+      write_wait(address_of(third[k], 2, 'hB4, 1));
+    end
+    way = tags.victim_way(3'd2, 8'hB4, 8'h0);
+    victim = tags.tag[2][8'hB4][way];
     next_writeback_delay = 100;
-    a = send_write(address_of(fresh_tag(), 2, 'hB0, 9));
-    b = send_read(address_of(victim, 2, 'hB0, 0));
-    c = send_write(address_of(victim, 2, 'hB0, 1));
+    a = send_write(address_of(fresh_tag(), 2, 'hB4, 9));
+    b = send_read(address_of(victim, 2, 'hB4, 0));
+    c = send_write(address_of(victim, 2, 'hB4, 1));
     wait_done(a);
     wait_done(b);
     wait_done(c);
-    read_wait(address_of(victim, 2, 'hB0, 0));
-    read_wait(address_of(victim, 2, 'hB0, 1));
-    read_wait(address_of(victim, 2, 'hB0, 5));
+    if (b.accepted_cycle != a.accepted_cycle + 1 || c.accepted_cycle != b.accepted_cycle + 1) begin
+      fail("A, B and C of the same-set case were not accepted back to back");
+    end
+    if (!a.command_writeback || (a.die ^ slice_id) != way) begin
+      fail("A did not evict the dirty sector V");
+    end
+    if (!b.command_writeback || !b.command_dirty[1] || b.command_op != CMD_FILL) begin
+      fail("B did not evict a sector U with line 1 dirty");
+    end
+    if (c.command_op != CMD_WRITE || c.die != b.die || c.command_cycle < b.command_cycle) begin
+      fail("C was not written to V on the die of its new frame after B");
+    end
+    read_wait(address_of(victim, 2, 'hB4, 0));
+    read_wait(address_of(victim, 2, 'hB4, 1));
+    for (int k = 0; k < 8; k++) begin
+      read_wait(address_of(third[k], 2, 'hB4, 0));
+      read_wait(address_of(third[k], 2, 'hB4, 1));
+    end
     for (int k = 0; k < 8; k++) begin
       read_wait(address_of(sector[k], 2, 'hB0, 0));
       read_wait(address_of(sector[k], 2, 'hB0, 1));
@@ -2495,6 +2723,26 @@ module aphidel_hs_tb;
     for (int k = 0; k < 8; k++) begin
       read_wait(address_of(sector[k], 2, 'hB0, 0));
     end
+    wait_idle();
+
+    // Pseudo-LRU walk in every set of every bank: eight installs and then misses, each set
+    // visited once in a pass over all 2,048 sets, so every victim check is exact
+    set_round_trip(8, 8);
+    for (int pass = 0; pass < 11; pass++) begin
+      for (int set = 0; set < 256; set++) begin
+        for (int k = 0; k < 8; k++) begin
+          logic [45:0] addr;
+          addr = address_of(fresh_tag(), bank_order[k], set, (pass + set) % 16);
+          wait_queue(2);
+          if ((pass + set + k) % 2 == 0) begin
+            void'(send_write(addr));
+          end else begin
+            void'(send_read(addr));
+          end
+        end
+      end
+    end
+    wait_idle();
   endtask
 
   // Held credits and responses, full table, full retry queue, full write buffer
@@ -2565,7 +2813,8 @@ module aphidel_hs_tb;
     end
     wait_idle();
 
-    // Full write buffer, data held, an older write in the retry queue
+    // A write W0 waits in the retry queue behind a fill while eight younger writes come with
+    // their data held. Seven take the free slots, the eighth waits for a slot, and none waits for W0.
     x = address_of(fresh_tag(), 2, 'hC1, 3);
     set_round_trip(150, 150);
     first = send_read(x);
@@ -2576,23 +2825,55 @@ module aphidel_hs_tb;
     beats_hold = 1'b1;
     writes.delete();
     writes.push_back(send_write(x));
-    for (int n = 0; n < 7; n++) begin
+    for (int n = 0; n < 8; n++) begin
       writes.push_back(send_write(address_of(fresh_tag(), n, 'hC2, n)));
     end
-    writes.push_back(send_read(address_of(fresh_tag(), 7, 'hC2, 7)));
     step(60);
+    for (int n = 0; n < 8; n++) begin
+      if (writes[n].accepted_cycle == 0) begin
+        fail($sformatf("write %0d of nine was not taken with a write-buffer slot free", n));
+      end
+    end
     if (writes[8].accepted_cycle != 0) begin
       fail("a request was taken while all write-buffer slots were in use");
     end
     beats_hold = 1'b0;
-    for (int n = 1; n < 8; n++) begin
+    for (int n = 1; n < 9; n++) begin
       wait_done(writes[n]);
     end
     if (first.rx_seen[0]) begin
       fail("writes behind a write in the retry queue waited for its fill");
     end
+    wait_done(writes[0]);
+    if (writes[0].command_cycle < first.done_cycle) begin
+      fail("W0 was forwarded while the fill of its line was in flight");
+    end
     wait_idle();
     read_wait(x);
+
+    // Twenty-four write-backs held long, so their entries reach deep into the table, and the
+    // victims of the eight deepest read while their write-backs are in flight
+    fill_dirty_sets(4, 8'hC8, 4);
+    writeback_delay = 400;
+    held.delete();
+    for (int n = 0; n < 24; n++) begin
+      held.push_back(send_read(address_of(fresh_tag(), 4 + n % 4, 'hC8 + n % 4, 13)));
+    end
+    foreach (held[i]) begin
+      while (!held[i].commanded) begin
+        @(posedge clk);
+      end
+      if (!held[i].command_writeback) begin
+        fail("a miss into a set of dirty sectors had no write-back");
+      end
+    end
+    writeback_delay = 0;
+    held.sort() with (item.command_wb_entry);
+    for (int n = 0; n < 8; n++) begin
+      void'(send_read(address_of(held[n].command_victim_tag, int'(bank_of(held[n].addr)),
+                                 int'(set_of(held[n].addr)), lowest_line(held[n].command_dirty))));
+    end
+    wait_idle();
   endtask
 
   // Decode errors, dropped beats, die status and tag errors
@@ -2730,6 +3011,24 @@ module aphidel_hs_tb;
     read_wait(address_of(sector[0], 5, 'h44, 1));
     read_wait(address_of(sector[1], 5, 'h44, 1));
     check_counters();
+
+    // Single and double errors injected into every way of every bank
+    for (int b = 0; b < 8; b++) begin
+      for (int n = 0; n < 8; n++) begin
+        write_wait(address_of(fresh_tag(), b, 'h60 + b, n));
+      end
+      for (int way = 0; way < 8; way++) begin
+        logic [21:0] resident;
+        resident = tags.tag[b][8'h60 + b][way];
+        arm_injection(1);
+        write_wait(address_of(resident, b, 'h60 + b, 14));
+        read_wait(address_of(resident, b, 'h60 + b, 14));
+        arm_injection(2);
+        write_wait(address_of(resident, b, 'h60 + b, 15));
+        read_wait(address_of(resident, b, 'h60 + b, 15));
+      end
+    end
+    check_counters();
   endtask
 
   // Register map
@@ -2824,20 +3123,25 @@ module aphidel_hs_tb;
     wait_idle();
     expect_register(REG_STATUS, 32'hFF03, 32'h0003, "STATUS");
 
-    // A counter clears when any one of its bits is written 1
+    // Counter bits cleared one by one, within the enabled bytes
     for (int k = 0; k < 6; k++) begin
       void'(send(new_request(OP_READ, address_in_other_slice(address_of(fresh_tag(), k, 'h13, k)))));
     end
     wait_idle();
     expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd6, "DECODE_ERRORS");
     axi_write(REG_DECODE_ERRORS, 32'h0000_0100, 4'b0010);
-    expected_decode_errors = 0;
-    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd0, "DECODE_ERRORS after writing 1 to bit 8");
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd6, "DECODE_ERRORS after writing 1 to bit 8");
+    axi_write(REG_DECODE_ERRORS, 32'h0000_0002, 4'b0001);
+    expected_decode_errors = 4;
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd4, "DECODE_ERRORS after writing 1 to bit 1");
+    axi_write(REG_DECODE_ERRORS, 32'h0000_0004, 4'b0010);
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd4, "DECODE_ERRORS after writing bit 2 without its strobe");
     void'(send(new_request(OP_READ, address_in_other_slice(address_of(fresh_tag(), 0, 'h13, 0)))));
     wait_idle();
-    axi_write(REG_DECODE_ERRORS, 32'h0000_0001, 4'b0001);
-    expected_decode_errors = 0;
-    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd0, "DECODE_ERRORS after writing 1 to bit 0");
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd5, "DECODE_ERRORS");
+    axi_write(REG_DECODE_ERRORS, 32'h0000_0004, 4'b0001);
+    expected_decode_errors = 1;
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd1, "DECODE_ERRORS after writing 1 to bit 2");
   endtask
 
   function automatic logic [45:0] working_from_model(int bank, logic [7:0] set);
@@ -2895,6 +3199,7 @@ module aphidel_hs_tb;
     rsp_ready_percent = 60;
     ack_ready_percent = 60;
     decerr_percent = 2;
+    ready_waits_for_valid = 1'b1;
     power_on();
     pool_bank_count = 2;
     build_pool(2, 10, 3);
@@ -2920,19 +3225,19 @@ module aphidel_hs_tb;
         run_reset_cfg();
       end
       "collide": begin
-        max_cycles = 20000;
+        max_cycles = 30000;
         run_collide();
       end
       "evict": begin
-        max_cycles = 15000;
+        max_cycles = 60000;
         run_evict();
       end
       "backpressure": begin
-        max_cycles = 15000;
+        max_cycles = 20000;
         run_backpressure();
       end
       "errors": begin
-        max_cycles = 15000;
+        max_cycles = 30000;
         run_errors();
       end
       "registers": begin

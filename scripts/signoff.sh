@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Full sign-off from a clean checkout
+#
+# Both levels are rebuilt to GDS, the partition first since the top reads its views. Then the
+# sign-off command judges each level whole, and the project's own checks cover what it does not
+# measure. Every step runs, and the script fails when any step fails.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff_own
+mkdir -p "$out"
+export TMPDIR=/tmp
+threads=${SIGNOFF_THREADS:-8}
+
+passed=()
+failed=()
+
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed+=("$name")
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Layout
+run_step build_tag_bank make tag_bank-final tag_bank-abstract NUM_CORES="$threads"
+run_step build_aphidel_hs make aphidel_hs-final NUM_CORES="$threads"
+
+# Sign-off command, each level whole
+run_step signoff_tag_bank signoff run signoff/tag_bank.toml
+run_step signoff_aphidel_hs signoff run signoff/aphidel_hs.toml
+
+# Own checks
+run_step xcheck_reset scripts/xcheck_reset.sh
+run_step scan_shift_tag_bank env SCAN_OUT=build/own/scan_tag_bank \
+  scripts/scan_shift.sh tag_bank build/tag_bank/results/6_final.v
+run_step scan_shift_aphidel_hs env SCAN_OUT=build/own/scan_aphidel_hs \
+  scripts/scan_shift.sh aphidel_hs build/aphidel_hs/results/6_final.v build/tag_bank/results/6_final.v
+run_step flat_timing_func env MODE=func FLAT_OUT=build/own/flat_func \
+  sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
+run_step flat_timing_shift env MODE=shift FLAT_OUT=build/own/flat_shift \
+  sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
+run_step ir_sum scripts/ir_sum.py build/signoff/tag_bank/report.json build/signoff/aphidel_hs/report.json
+for level in tag_bank aphidel_hs; do
+  run_step "floorplan_$level" env DESIGN=$level ODB=build/$level/results/6_final.odb \
+    CONFIG=flow/$level/config.mk CHAINS=1 openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+  run_step "slvt_$level" env ODB=build/$level/results/6_final.odb \
+    openroad -exit -no_init -no_splash scripts/check_slvt.tcl
+done
+
+echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
+[ "${#failed[@]}" -eq 0 ]
