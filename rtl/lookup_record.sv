@@ -43,7 +43,7 @@ module lookup_record
     logic [ENTRY_WIDTH-1:0] reservation;
   } record_t;
 
-  record_t stage [5];
+  record_t [4:0] stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,15 +56,7 @@ module lookup_record
   always_ff @(posedge clk) begin
     stage_bank <= {stage_bank[3:0], issue_bank};
     stage_set <= {stage_set[3:0], issue_set};
-    stage[0] <= '{
-      write: issue_write,
-      tag: issue_tag,
-      line: issue_line,
-      id: issue_id,
-      slot: issue_slot,
-      line_entry: issue_line_entry,
-      reservation: issue_reservation
-    };
+    stage[0] <= {issue_write, issue_tag, issue_line, issue_id, issue_slot, issue_line_entry, issue_reservation};
     for (int k = 1; k < 5; k++) begin
       stage[k] <= stage[k - 1];
     end

@@ -27,10 +27,8 @@ module mesh_egress
 
   input  logic         ack_issue_valid,
   input  logic [11:0]  ack_issue_id,
-  input  logic [1:0]   ack_issue_status,
   input  logic         ack_result_valid,
   input  logic [11:0]  ack_result_id,
-  input  logic [1:0]   ack_result_status,
   input  logic         ack_tx_valid,
   input  logic [11:0]  ack_tx_id,
   output logic         ack_sent,
@@ -127,8 +125,8 @@ module mesh_egress
 
   always_ff @(posedge clk) begin
     push_tx <= {ack_tx_id, STATUS_OKAY};
-    push_result <= {ack_result_id, ack_result_status};
-    push_issue <= {ack_issue_id, ack_issue_status};
+    push_result <= {ack_result_id, STATUS_TAGERR};
+    push_issue <= {ack_issue_id, STATUS_DECERR};
   end
 
   // Acknowledge queue

@@ -43,21 +43,13 @@ module retry_queue
     logic [2:0]            slot;
   } retry_entry_t;
 
-  logic [RETRY_DEPTH-1:0] entry_valid;
-  retry_entry_t           entry [RETRY_DEPTH];
-  retry_entry_t           incoming;
-  logic [RETRY_DEPTH-1:0] tail;
-  logic [RETRY_DEPTH-1:0] same_line;
+  logic [RETRY_DEPTH-1:0]         entry_valid;
+  retry_entry_t [RETRY_DEPTH-1:0] entry;
+  retry_entry_t                   incoming;
+  logic [RETRY_DEPTH-1:0]         tail;
+  logic [RETRY_DEPTH-1:0]         same_line;
 
-  assign incoming = '{
-    write: ingress_write,
-    tag: ingress_tag,
-    bank: ingress_bank,
-    set: ingress_set,
-    line: ingress_line,
-    id: ingress_id,
-    slot: ingress_slot
-  };
+  assign incoming = {ingress_write, ingress_tag, ingress_bank, ingress_set, ingress_line, ingress_id, ingress_slot};
 
   // First empty entry
   assign tail = entry_valid ^ {entry_valid[RETRY_DEPTH-2:0], 1'b1};

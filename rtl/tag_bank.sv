@@ -349,6 +349,20 @@ module tag_bank (
 
   assign way = way_index(way_onehot);
 
+  // Line state in every way
+  logic [7:0] way_line_valid;
+  logic [7:0] way_line_dirty;
+
+  for (genvar w = 0; w < 8; w++) begin : g_line
+    logic [15:0] valid_bits;
+    logic [15:0] dirty_bits;
+
+    assign valid_bits = select_entry[w].valid;
+    assign dirty_bits = select_entry[w].dirty;
+    assign way_line_valid[w] = valid_bits[select_line];
+    assign way_line_dirty[w] = dirty_bits[select_line];
+  end
+
   // Entry and line state of that way
   tag_entry_t chosen;
   tag_entry_t chosen_init;
@@ -358,15 +372,14 @@ module tag_bank (
   always_comb begin
     chosen = '0;
     chosen_init = '0;
-    line_valid = 1'b0;
-    line_dirty = 1'b0;
     for (int w = 0; w < 8; w++) begin
       chosen = chosen | ({64{way_onehot[w]}} & select_entry[w]);
       chosen_init = chosen_init | ({64{way_onehot[w]}} & init_entry[w]);
-      line_valid = line_valid | (way_onehot[w] & select_entry[w].valid[select_line]);
-      line_dirty = line_dirty | (way_onehot[w] & select_entry[w].dirty[select_line]);
     end
   end
+
+  assign line_valid = |(way_onehot & way_line_valid);
+  assign line_dirty = |(way_onehot & way_line_dirty);
 
   // Check bit terms
   logic [15:0] line_bit;
