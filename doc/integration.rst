@@ -99,7 +99,7 @@ west          178    ``axi_*``, ``cfg_clk_phase``, ``rst_n``,    M4
 east          0
 ============  =====  ==========================================  ============
 
-The mesh and d2d pins sit only on the 108 um of the head at the west end of
+The mesh and d2d pins sit only on the 190.8 um of the head at the west end of
 the south and north edges. The rest of those edges has no pins.
 
 Power

@@ -772,46 +772,48 @@ wiring.
 
 ::
 
-      x = 0     108       312       516       720         920
-    184 +--------+---------+---------+---------+-----------+
-        |        | u_bank4 | u_bank5 | u_bank6 | u_bank7   |  MX, pins face south
-     98 |  head  +---------+---------+---------+-----------+
-        |        |                 spine                   |
-     86 |        +---------+---------+---------+-----------+
-        |        | u_bank0 | u_bank1 | u_bank2 | u_bank3   |  R0, pins face north
-      0 +--------+---------+---------+---------+-----------+
+      x = 0       190.8     374.1     557.4     740.7      920
+    184 +---------+---------+---------+---------+----------+
+        |         | u_bank4 | u_bank5 | u_bank6 | u_bank7  |  MX, pins face south
+     98 |  head   +---------+---------+---------+----------+
+        |         |                 spine                  |
+     86 |         +---------+---------+---------+----------+
+        |         | u_bank0 | u_bank1 | u_bank2 | u_bank3  |  R0, pins face north
+      0 +---------+---------+---------+---------+----------+
            south edge of the head: mesh pins and clk
            north edge of the head: d2d pins
            west edge: AXI4-Lite, resets, strap, scan
 
-The outline follows from the partitions. A partition is 200 x 86 um (see
+The outline follows from the partitions. A partition is 179.28 x 86 um (see
 below). Two rows and the 12 um spine give a height of 184 um, so the 1:5
-strip is 920 um long. Four columns with 4 um gaps take 812 um, which leaves
-108 um for the head.
+strip is 920 um long. Four columns with gaps of 4.032 um (the column pitch
+rounded up to the M5 track grid) take 729.2 um, which leaves 190.8 um for the
+head. ``flow/aphidel_hs/outline.tcl`` derives these figures from the
+partition's LEF, so they follow any change of the partition.
 
-==============  ===================  ============  ===================================
-Region          Size (um)            Area (um2)    Contents
-==============  ===================  ============  ===================================
-Die             920 x 184            169,280
-Head            108 x 184            19,872        all top units, pins
-Partitions      8 of 200 x 86        137,600       ``u_bank0`` to ``u_bank7``
-Spine           812 x 12             9,744         request bus, result OR, clock
-                                                   trunk, reset and scan wiring,
-                                                   repeaters
-Gaps in rows    6 of 4 x 86          2,064         no cells
-==============  ===================  ============  ===================================
+==============  =====================  ============  ===================================
+Region          Size (um)              Area (um2)    Contents
+==============  =====================  ============  ===================================
+Die             920 x 184              169,280
+Head            190.8 x 184            35,098        all top units, pins
+Partitions      8 of 179.28 x 86       123,345       ``u_bank0`` to ``u_bank7``
+Spine           729.2 x 12             8,750         request bus, result OR, clock
+                                                     trunk, reset and scan wiring,
+                                                     repeaters
+Gaps in rows    6 of 4.032 x 86        2,081         no cells
+==============  =====================  ============  ===================================
 
 =============  ====================  =============
 Instance       Origin (um)           Orientation
 =============  ====================  =============
-``u_bank0``    (108, 0)              R0
-``u_bank1``    (312, 0)              R0
-``u_bank2``    (516, 0)              R0
-``u_bank3``    (720, 0)              R0
-``u_bank4``    (108, 98)             MX
-``u_bank5``    (312, 98)             MX
-``u_bank6``    (516, 98)             MX
-``u_bank7``    (720, 98)             MX
+``u_bank0``    (190.752, 0)          R0
+``u_bank1``    (374.064, 0)          R0
+``u_bank2``    (557.376, 0)          R0
+``u_bank3``    (740.688, 0)          R0
+``u_bank4``    (190.752, 98)         MX
+``u_bank5``    (374.064, 98)         MX
+``u_bank6``    (557.376, 98)         MX
+``u_bank7``    (740.688, 98)         MX
 =============  ====================  =============
 
 The north row is mirrored about x so that both rows have their pin edge on
@@ -832,18 +834,18 @@ take the rest of the width.
 ====================================  ===========================================
 Item                                  um
 ====================================  ===========================================
-core width                            197.9 (about 1.1 um kept clear at each
-                                      edge)
+core width                            177.1 (1.08 um kept clear at each edge)
 eight SRAMs                           133.8
 halos between pairs                   6.0 (1 um each side, three places)
-four channels                         58.1, about 14.5 each after snapping to
+four channels                         37.2, about 9.3 each after snapping to
                                       the site grid
 SRAM row height                       42, from y = 1.08
 north band                            about 42, up to the core edge at 84.78
 ====================================  ===========================================
 
-The channels are thus wider than the 10 um that the channel logic was planned
-for, which leaves room for the repair buffers of the cycle-4 path.
+The channels are a little narrower than the 10 um that the channel logic was
+planned for, because the bank is smaller than planned and the outline
+follows the 52% starting utilization.
 
 The band of about 42 um along the north edge holds the input and output
 flops, the pseudo-LRU flops, the victim and encode logic and the
@@ -874,8 +876,8 @@ east                0
 ==================  =====  ==================================================
 
 North and south pins alternate between the vertical layers M3 and M5, which
-offer about 5,250 tracks across the 108 um of the head, so the 623 south pins
-average one per 8 tracks. Bit ``i`` of the write data and of the read data
+offer about 9,200 tracks across the 190.8 um of the head, so the 623 south
+pins average one per 15 tracks. Bit ``i`` of the write data and of the read data
 share one column of the head, with the matching flit bits straight above on
 the north edge, so the two 256-bit data paths cross the head from south to
 north without turning. With their headers that is about 700 vertical wires,
@@ -893,29 +895,46 @@ and 8 valid bits), the reset, ``slice_id``, the 49-bit result OR, 8
 Areas and utilisation
 ~~~~~~~~~~~~~~~~~~~~~
 
-The cell counts are estimates (26,000 cells per bank and 17,000 for the top's
-logic, at about 0.13 um2 a cell). The trial synthesis replaces them.
+The plan started from estimates of 26,000 cells per bank and 17,000 for the
+top's logic. The first synthesis of each level replaced them, with
+``FWD_ENTRIES = 48``.
+
+=========================  ==========  ==========  ==========================================
+Level                      Planned     Synthesis   Note
+=========================  ==========  ==========  ==========================================
+``tag_bank``               26,000      15,412      8 SRAMs included. 2,615 flops, of which
+                                                   1,792 are pseudo-LRU state
+``aphidel_hs`` own logic   17,000      45,704      49,584 mapped, less 3,880 buffers that the
+                                                   floorplan removes. 13,385 flops, of which
+                                                   4,646 are the write buffer
+Slice                      225,000     169,000     8 x 15,412 + 45,704
+=========================  ==========  ==========  ==========================================
+
+The bank came out smaller than planned because the correction and compare
+logic of a way is about 700 cells, not the 2,000 assumed. The top came out
+larger because its buffers are flops: the write buffer (8 lines of 512 bits),
+the receive buffer (8 flits), the command queue (16 headers) and the table
+(48 entries of about 60 bits). Both are the function as specified, so the
+planned sizes are corrected to these figures and nothing is added or cut. Of
+the accepted table sizes, 48 entries brings the slice nearest the planned
+225,000 cells. Repair and clock-tree buffers add to the placed counts, which
+the run records give.
 
 =========================  =============  =========================================
 Item                       Area (um2)     Note
 =========================  =============  =========================================
 SRAMs in a partition       5,618          8 x 16.72 x 42
-Cells in a partition       3,380          26,000 x 0.13
-Partition core             16,560         197.9 x 83.7
-Partition utilisation      54%            (5,618 + 3,380) / 16,560, or 52% of
-                                          the 17,200 outline
-Top cells                  2,210          17,000 x 0.13
-Head utilisation           about 11%      2,210 / 19,872, before repeaters
-Cells in the slice         225,000        8 x 26,000 + 17,000
+Cells in a partition       2,098          after synthesis and the scan swap
+Partition core             14,825         (5,618 + 2,098) / 0.52
+Top cells                  about 7,500    after synthesis
+Head                       35,098         190.8 x 184, about 21% filled by the
+                                          top's cells before repair
 =========================  =============  =========================================
 
-A starting utilisation of 52% of the partition core leaves room for about
-23,000 cells of 0.13 um2, a little less than the estimate. The trial
-synthesis shows how the real bank compares.
-
-The head is lightly filled because its width is set by the outline. The room
-is used by the crossing data paths and lets the write buffer, receive buffer
-and flit registers sit close to their pins.
+The partition's outline follows from the starting utilization of 52%. Its
+height stays 86 um, which holds the 42 um SRAM row and the flop band above it,
+and the core width becomes 14,825 / 83.7 = 177.1 um, so the partition is
+179.28 x 86 um with 1.08 um kept clear at each side.
 
 Budgets
 -------
