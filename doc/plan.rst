@@ -947,23 +947,23 @@ slow corner (SS, 0.63 V, 100 C) until placed timing gives real ones.
 Spine
 ~~~~~
 
-The farthest partition pin, in the middle of ``u_bank3``, is about 710 um
+The farthest partition pin, in the middle of ``u_bank3``, is about 640 um
 from the issue and result registers at the east edge of the head. Buffered M6
-costs about 40 to 45 ps per 100 um at the slow corner, so 710 um costs about
-320 ps. The clock tree cannot balance the far partitions against the head
+costs about 40 to 45 ps per 100 um at the slow corner, so 640 um costs about
+290 ps. The clock tree cannot balance the far partitions against the head
 closely, so we allow about 100 ps of skew in either direction.
 
 ==================================  =====================  =====================
 Item (ps)                           Cycle 2, to the banks  Cycle 6, to the top
 ==================================  =====================  =====================
 clock to output                     50                     in the partition
-buffered wire, 710 um               320                    320
+buffered wire, 640 um               290                    290
 taps to 8 partitions, or result OR  50                     60
 skew                                100                    100
 uncertainty                         30                     30
 setup                               in the partition       30
-total of the top's 700              550                    540
-margin                              150                    160
+total of the top's 700              520                    510
+margin                              180                    190
 ==================================  =====================  =====================
 
 If flat timing shows that the spine cannot close, a register stage at the
