@@ -4,9 +4,9 @@ design = "designs/tag_bank.json"
 patience = 3
 
 [files]
-synth = "build/tag_bank/results/asap7/tag_bank/base/1_synth.v"
-odb = "build/tag_bank/results/asap7/tag_bank/base/6_final.odb"
-gds = "build/tag_bank/results/asap7/tag_bank/base/6_final.gds"
+synth = "build/tag_bank/results/1_2_yosys.v"
+odb = "build/tag_bank/results/6_final.odb"
+gds = "build/tag_bank/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -29,6 +29,14 @@ do-abstract:
 	done
 	ls -l $(ABSTRACT_DIR)
 
+# Repair on the routed database
+# A level's ECO_TCL reads 5_route.odb and writes 6_1_fill.odb and its SDC, which the final report reads.
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(LOG_DIR)
+	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_1_eco.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_eco.log; exit 1; }
+	tail -12 $(LOG_DIR)/6_1_eco.log
+
 # Placement report
 REPORT_STAGE ?= 3_place
 

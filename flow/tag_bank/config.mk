@@ -28,10 +28,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tag_bank.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-# The top's strip fixes the outline at 200 x 86 um. The core keeps four rows and twenty sites
-# clear of the die edge, so the pins on the north edge have room above the last row.
-export DIE_AREA = 0 0 200 86
-export CORE_AREA = 1.08 1.08 198.936 84.78
+# The core is sized for a starting utilization of 52%: 2,091 um2 of cells after the scan swap and
+# 5,618 um2 of SRAMs need 14,825 um2. The height stays at 86 um, which holds the SRAM row and the
+# flop band above it, so the core is 3,280 sites (177.12 um) wide, with 20 sites clear at each side.
+export DIE_AREA = 0 0 179.28 86
+export CORE_AREA = 1.08 1.08 178.2 84.78
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/dont_use.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -51,3 +52,12 @@ export SCAN_CHAINS = 4
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TAG_BANK_SDC = $(PROJECT_DIR)/constraints/tag_bank.sdc
+
+# Repair on the routed database
+export ECO_TCL = $(LEVEL_DIR)/eco.tcl

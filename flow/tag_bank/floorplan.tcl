@@ -1,6 +1,4 @@
 # Starting utilization
-# The outline is fixed by the top's strip, so the synthesized area is checked against it instead:
-# cells and SRAMs over the core should come to about 52%.
 set block [ord::get_db_block]
 set cell_area 0
 set sram_area 0

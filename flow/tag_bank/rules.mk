@@ -36,6 +36,46 @@ PREVIOUS_tag_bank_place = global-place
 TARGETS_tag_bank_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 INPUTS_tag_bank_place = flow/tag_bank/config.mk flow/tag_bank/place.tcl
 
+# tag_bank clock tree
+# The port budgets count from the tree's mean arrival, so the stock repair after the tree is skipped
+# and cts.tcl reads the SDC again before it repairs.
+RESULT_tag_bank_cts = build/tag_bank/results/4_cts.odb
+PREVIOUS_tag_bank_cts = place
+TARGETS_tag_bank_cts = do-4_1_cts do-4_cts
+INPUTS_tag_bank_cts = flow/tag_bank/config.mk flow/tag_bank/clock.tcl flow/tag_bank/cts.tcl \
+	constraints/tag_bank.sdc
+
+# tag_bank global route
+RESULT_tag_bank_global-route = build/tag_bank/results/5_1_grt.odb
+PREVIOUS_tag_bank_global-route = cts
+TARGETS_tag_bank_global-route = do-5_1_grt
+INPUTS_tag_bank_global-route = flow/tag_bank/config.mk
+
+# tag_bank detailed route
+RESULT_tag_bank_detail-route = build/tag_bank/results/5_2_route.odb
+PREVIOUS_tag_bank_detail-route = global-route
+TARGETS_tag_bank_detail-route = do-5_2_route
+INPUTS_tag_bank_detail-route = flow/tag_bank/config.mk
+
+# tag_bank filler cells
+RESULT_tag_bank_fill = build/tag_bank/results/5_route.odb
+PREVIOUS_tag_bank_fill = detail-route
+TARGETS_tag_bank_fill = do-5_3_fillcell do-5_route do-5_route.sdc
+INPUTS_tag_bank_fill = flow/tag_bank/config.mk
+
+# tag_bank repair on the routed database
+# It writes 6_1_fill.odb in place of the stock density fill, which ASAP7 does not use.
+RESULT_tag_bank_eco = build/tag_bank/results/6_1_fill.odb
+PREVIOUS_tag_bank_eco = fill
+TARGETS_tag_bank_eco = do-eco
+INPUTS_tag_bank_eco = flow/tag_bank/config.mk flow/tag_bank/eco.tcl flow/common/orfs_targets.mk
+
+# tag_bank final database, extraction, netlist and GDS
+RESULT_tag_bank_final = build/tag_bank/results/6_final.gds
+PREVIOUS_tag_bank_final = eco
+TARGETS_tag_bank_final = do-6_final.sdc do-6_report do-gds
+INPUTS_tag_bank_final = flow/tag_bank/config.mk
+
 # tag_bank views for the top
 RESULT_tag_bank_abstract = build/tag_bank/abstract/tag_bank.lef
 PREVIOUS_tag_bank_abstract = place
@@ -43,7 +83,8 @@ TARGETS_tag_bank_abstract = do-abstract
 INPUTS_tag_bank_abstract = constraints/tag_bank.sdc flow/common/abstract.tcl \
 	flow/common/orfs_targets.mk
 
-$(foreach stage,synth floorplan global-place place abstract,$(eval $(call orfs_stage,tag_bank,$(stage))))
+$(foreach stage,synth floorplan global-place place cts global-route detail-route fill eco final abstract,\
+	$(eval $(call orfs_stage,tag_bank,$(stage))))
 
 # tag_bank reports
 .PHONY: tag_bank-report tag_bank-image
