@@ -104,20 +104,14 @@ if {$sdc_mode ne "shift"} {
 }
 
 # Scan
-# Outside shift the chain ports are timed at the functional period with no outside delay, which is
-# far tighter than shift at 100 MHz and so covers it in the flow.
+# Outside shift the chain ports are timed at the functional period with a nominal 100 ps outside,
+# which is far tighter than shift at 100 MHz and so covers it in the flow.
 if {$sdc_mode ne "shift"} {
   set scan_inputs [get_ports {scan_in* scan_en test_mode}]
-  set_input_delay {*}$core_clock -max 0 $scan_inputs
+  set_input_delay {*}$core_clock -max 100 $scan_inputs
   set_input_delay {*}$core_clock -min 0 $scan_inputs
-  set_output_delay {*}$core_clock -max 0 [get_ports scan_out*]
+  set_output_delay {*}$core_clock -max 100 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
-}
-if {$sdc_mode eq "func"} {
-  # Chain data means nothing while scan_en is low, so the chain ports are cut in the functional
-  # mode. The shift mode times them.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
 }
 
 # Strap

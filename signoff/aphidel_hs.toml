@@ -4,9 +4,9 @@ design = "designs/aphidel_hs.json"
 patience = 4
 
 [files]
-synth = "build/aphidel_hs/results/asap7/aphidel_hs/base/1_synth.v"
-odb = "build/aphidel_hs/results/asap7/aphidel_hs/base/6_final.odb"
-gds = "build/aphidel_hs/results/asap7/aphidel_hs/base/6_final.gds"
+synth = "build/aphidel_hs/results/1_2_yosys.v"
+odb = "build/aphidel_hs/results/6_final.odb"
+gds = "build/aphidel_hs/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,8 +22,44 @@ name = "fakeram_256x64"
 [[macro]]
 name = "tag_bank"
 lef = "build/tag_bank/abstract/tag_bank.lef"
-gds = "build/tag_bank/results/asap7/tag_bank/base/6_final.gds"
+gds = "build/tag_bank/results/6_final.gds"
 lib = { slow = "build/tag_bank/abstract/tag_bank_SS.lib", typical = "build/tag_bank/abstract/tag_bank_TT.lib", fast = "build/tag_bank/abstract/tag_bank_FF.lib" }
+
+# Functional-mode ports outside the specification's budgets
+# The chain ports are timed at the core period with a nominal 0.1 ns outside. The clock, resets,
+# strap and test controls have only a driver here, since the SDC bounds or holds their timing.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

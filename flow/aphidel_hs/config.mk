@@ -19,22 +19,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TAG_BANK_ABSTRACT)/tag_bank_SS.li
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TAG_BANK_ABSTRACT)/tag_bank_FF.lib
 
 # Synthesis
-# tag_bank is a black box here, so its own sources stay out.
 export SYNTH_HDL_FRONTEND = slang
 include $(LEVEL_DIR)/rtl.mk
 export VERILOG_FILES = $(APHIDEL_HS_RTL)
 export SYNTH_BLACKBOXES = tag_bank
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/black_box.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/aphidel_hs.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-# The strip is 920 x 184 um: the head of 108 um, four partition columns of 200 um with 4 um
-# gaps, and two partition rows of 86 um around a 12 um spine. The core keeps four rows clear
-# of the south and north edges for the pins of the two 256-bit buses. Mapping leaves a buffer on
-# about one net in ten, which the floorplan removes, so that the cell count is the logic's.
-export DIE_AREA = 0 0 920 184
-export CORE_AREA = 0 1.08 920 182.92
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/dont_use.tcl
+# The outline follows from the partition's LEF (outline.tcl). Mapping leaves a buffer on about one
+# net in ten, which the floorplan removes, so that the cell count is the logic's.
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 1
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
@@ -48,15 +44,30 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The top's cells fill about half of the head's rows, so the target density sits above that.
+# The top's cells fill about a quarter of the head's rows. A target density of 0.65 keeps them
+# close to their pins and the spine root instead of spreading them over the whole head.
 # Routability-driven placement is off: it spreads the demand of every net from the head to a
 # partition over the partition's blocked layers, and reads most of the die as overflowing.
+# The ports are buffered by ports.tcl, which puts the buffers in the head's group. Buffers that
+# timing-driven placement would keep join no group either, so it keeps none (GPL_KEEP_OVERFLOW).
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export DONT_BUFFER_PORTS = 1
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/head.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export APHIDEL_HS_SDC = $(PROJECT_DIR)/constraints/aphidel_hs.sdc
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl

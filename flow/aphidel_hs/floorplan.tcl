@@ -1,8 +1,7 @@
 # Head region and spine
+source $::env(LEVEL_DIR)/strip.tcl
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set die [$block getDieArea]
-set head_width 108.0
 
 # Result merge
 # A cell whose every input comes from a partition output or from another such cell belongs to the
@@ -59,7 +58,7 @@ utl::info FLW 904 "[dict size $merge_cells] result merge cells are placed along 
 # hooks add those that land in the head before each legalisation.
 set region [odb::dbRegion_create $block head]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$die xMin] [$die yMin] [expr {[$die xMin] + round($head_width * $dbu)}] [$die yMax]
+odb::dbBox_create $region [$die xMin] [$die yMin] [expr {[$die xMin] + [ord::microns_to_dbu $head_width]}] [$die yMax]
 set head [odb::dbGroup_create $region head]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

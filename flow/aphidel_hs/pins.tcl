@@ -1,8 +1,6 @@
 # Pin placement
+source $::env(LEVEL_DIR)/strip.tcl
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set head_width 108.0
 
 # Port names matching a pattern, bus bits in index order
 proc ports_matching {pattern} {
@@ -42,8 +40,9 @@ proc spread_pins {pins edge from to layers} {
 
 # Data columns
 # Bit i of both 256-bit buses shares one column of the head: write data and read data on the
-# south edge, transmit and receive flits straight above on the north edge.
-set data_end 82.0
+# south edge, transmit and receive flits straight above on the north edge. The last 26 um of the
+# head's edges hold the control pins.
+set data_end [expr {$head_width - 26.0}]
 set south_data {}
 set north_data {}
 for {set i 0} {$i < 256} {incr i} {
@@ -62,7 +61,7 @@ set response_control [concat [ports_matching mesh_rsp_v*] [ports_matching mesh_r
   [ports_matching mesh_wdat_id*] [ports_matching mesh_ack_*]]
 set request_control [concat [ports_matching mesh_req_v*] [ports_matching mesh_req_r*] \
   [ports_matching mesh_req_op*] [ports_matching mesh_req_id*] [ports_matching mesh_req_addr*]]
-set clock_offset 94.0
+set clock_offset [expr {$head_width - 14.0}]
 spread_pins $response_control south $data_end [expr {$clock_offset - 0.5}] {M3 M5}
 place_pin -pin_name clk -layer M5 -location [list $clock_offset 0] -force_to_die_boundary
 spread_pins $request_control south [expr {$clock_offset + 0.5}] [expr {$head_width - 0.5}] {M3 M5}
@@ -91,9 +90,9 @@ set configuration [concat [ports_matching rst_n] [ports_matching cfg_rst_n] [por
   [ports_matching scan_en] [ports_matching slice_id*] [ports_matching cfg_clk_phase] \
   [ports_matching axi_aw*] [ports_matching axi_w*] [ports_matching axi_b*] \
   [ports_matching axi_ar*] [ports_matching axi_r*]]
-spread_pins $south_scan west 2.0 40.0 {M4}
-spread_pins $configuration west 44.0 140.0 {M4}
-spread_pins $north_scan west 144.0 [expr {$die_top - 2.0}] {M4}
+spread_pins $south_scan west 2.0 [expr {0.22 * $die_height}] {M4}
+spread_pins $configuration west [expr {0.24 * $die_height}] [expr {0.76 * $die_height}] {M4}
+spread_pins $north_scan west [expr {0.78 * $die_height}] [expr {$die_height - 2.0}] {M4}
 
 # Every port must have been placed above
 foreach bterm [$block getBTerms] {

@@ -3,31 +3,41 @@
 # mapping and left to timing repair.
 APHIDEL_HS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 ORFS_ARGS_aphidel_hs = DONT_USE_CELLS='$(APHIDEL_HS_DONT_USE)'
-ORFS_ARGS_aphidel_hs_synth = DONT_USE_CELLS='$(APHIDEL_HS_DONT_USE) *_ASAP7_75t_SL'
 
 # aphidel_hs synthesis
-# The partitions are black boxes read from their abstract, which is built first.
-RESULT_aphidel_hs_synth = build/aphidel_hs/results/1_synth.odb
-TARGETS_aphidel_hs_synth = do-yosys-canonicalize do-yosys do-1_synth
+# The netlist comes from the RTL alone, tag_bank a black box with the ports of its source, so that
+# it never waits for the partition. The SRAM view only lets tag_bank's body elaborate. The
+# partition's abstract is read from the database on.
+RESULT_aphidel_hs_netlist = build/aphidel_hs/results/1_2_yosys.v
+TARGETS_aphidel_hs_netlist = do-yosys-canonicalize do-yosys
+ORFS_ARGS_aphidel_hs_netlist = DONT_USE_CELLS='$(APHIDEL_HS_DONT_USE) *_ASAP7_75t_SL' \
+	ADDITIONAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib ADDITIONAL_LEFS=
 include flow/aphidel_hs/rtl.mk
+INPUTS_aphidel_hs_netlist = $(APHIDEL_HS_RTL:$(CURDIR)/%=%) designs/aphidel_hs.json \
+	constraints/aphidel_hs.sdc flow/aphidel_hs/config.mk flow/aphidel_hs/rtl.mk flow/aphidel_hs/black_box.tcl
+
+RESULT_aphidel_hs_synth = build/aphidel_hs/results/1_synth.odb
+PREVIOUS_aphidel_hs_synth = netlist
+TARGETS_aphidel_hs_synth = do-1_synth
 APHIDEL_HS_ABSTRACT = $(addprefix build/tag_bank/abstract/,tag_bank.lef tag_bank_SS.lib tag_bank_FF.lib)
-INPUTS_aphidel_hs_synth = $(APHIDEL_HS_RTL:$(CURDIR)/%=%) designs/aphidel_hs.json \
-	constraints/aphidel_hs.sdc flow/aphidel_hs/config.mk flow/aphidel_hs/rtl.mk $(APHIDEL_HS_ABSTRACT)
+INPUTS_aphidel_hs_synth = $(APHIDEL_HS_ABSTRACT)
 build/aphidel_hs/stamps/synth.sha256: $(RESULT_tag_bank_abstract)
 
 # aphidel_hs floorplan
 RESULT_aphidel_hs_floorplan = build/aphidel_hs/results/2_floorplan.odb
 PREVIOUS_aphidel_hs_floorplan = synth
 TARGETS_aphidel_hs_floorplan = do-floorplan
-INPUTS_aphidel_hs_floorplan = flow/aphidel_hs/config.mk flow/aphidel_hs/pins.tcl \
-	flow/aphidel_hs/partitions.tcl flow/aphidel_hs/floorplan.tcl flow/aphidel_hs/pdn.tcl \
-	flow/aphidel_hs/bumps.tcl flow/common/dont_use.tcl flow/common/scan_swap.tcl
+INPUTS_aphidel_hs_floorplan = flow/aphidel_hs/config.mk flow/aphidel_hs/outline.tcl \
+	flow/aphidel_hs/strip.tcl flow/aphidel_hs/pins.tcl flow/aphidel_hs/partitions.tcl \
+	flow/aphidel_hs/floorplan.tcl flow/aphidel_hs/pdn.tcl flow/aphidel_hs/bumps.tcl \
+	flow/common/dont_use.tcl flow/common/scan_swap.tcl
 
 # aphidel_hs global placement and scan stitching
 RESULT_aphidel_hs_global-place = build/aphidel_hs/results/3_3_place_gp.odb
 PREVIOUS_aphidel_hs_global-place = floorplan
 TARGETS_aphidel_hs_global-place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-INPUTS_aphidel_hs_global-place = flow/aphidel_hs/config.mk flow/aphidel_hs/scan.tcl
+INPUTS_aphidel_hs_global-place = flow/aphidel_hs/config.mk flow/aphidel_hs/ports.tcl \
+	flow/aphidel_hs/global_place.tcl flow/aphidel_hs/scan.tcl
 
 # aphidel_hs repair and detailed placement
 RESULT_aphidel_hs_place = build/aphidel_hs/results/3_place.odb
@@ -35,7 +45,35 @@ PREVIOUS_aphidel_hs_place = global-place
 TARGETS_aphidel_hs_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 INPUTS_aphidel_hs_place = flow/aphidel_hs/config.mk flow/aphidel_hs/head.tcl flow/aphidel_hs/place.tcl
 
-$(foreach stage,synth floorplan global-place place,$(eval $(call orfs_stage,aphidel_hs,$(stage))))
+# aphidel_hs clock tree
+# The port budgets count from the tree's mean arrival, so the stock repair after the tree is skipped
+# and cts.tcl reads the SDC again before it repairs.
+RESULT_aphidel_hs_cts = build/aphidel_hs/results/4_cts.odb
+PREVIOUS_aphidel_hs_cts = place
+TARGETS_aphidel_hs_cts = do-4_1_cts do-4_cts
+INPUTS_aphidel_hs_cts = flow/aphidel_hs/config.mk flow/aphidel_hs/clock.tcl flow/aphidel_hs/cts.tcl \
+	flow/aphidel_hs/head.tcl constraints/aphidel_hs.sdc
+
+# aphidel_hs global route
+RESULT_aphidel_hs_global-route = build/aphidel_hs/results/5_1_grt.odb
+PREVIOUS_aphidel_hs_global-route = cts
+TARGETS_aphidel_hs_global-route = do-5_1_grt
+INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk
+
+# aphidel_hs detailed route and filler cells
+RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
+PREVIOUS_aphidel_hs_detail-route = global-route
+TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
+
+# aphidel_hs final database, extraction, netlist and GDS
+RESULT_aphidel_hs_final = build/aphidel_hs/results/6_final.gds
+PREVIOUS_aphidel_hs_final = detail-route
+TARGETS_aphidel_hs_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+INPUTS_aphidel_hs_final = flow/aphidel_hs/config.mk flow/aphidel_hs/final.tcl
+
+$(foreach stage,netlist synth floorplan global-place place cts global-route detail-route final,\
+	$(eval $(call orfs_stage,aphidel_hs,$(stage))))
 
 # aphidel_hs reports
 .PHONY: aphidel_hs-report aphidel_hs-image clean-aphidel_hs

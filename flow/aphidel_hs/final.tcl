@@ -1,0 +1,5 @@
+# Supply layer resistance
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report,
+# so they get the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
