@@ -323,6 +323,9 @@ module aphidel_hs_tb;
   int round_trip_high = 32;
   int writeback_delay = 0;
   int next_writeback_delay = 0;
+  bit slow_victim_valid = 1'b0;
+  logic [21:0] slow_victim_tag;
+  int slow_victim_delay = 0;
   int tx_credit_budget = 16;
   int tx_credits_to_grant = 0;
   longint tx_grant_start = 0;
@@ -762,7 +765,7 @@ module aphidel_hs_tb;
     end
 
     if (trace) begin
-      $display("[%0d] %s entry %0d for %s, %s", cycle, name, entry, describe(r),
+      $display("[%0d] %s entry %0d wb entry %0d for %s, %s", cycle, name, entry, wb_entry, describe(r),
                outcome.hit ? "hit" : $sformatf("miss, legal victims %08b", legal));
     end
 
@@ -964,6 +967,10 @@ module aphidel_hs_tb;
     if (command.writeback) begin
       execute += 64'(writeback_delay + next_writeback_delay);
       next_writeback_delay = 0;
+      if (slow_victim_valid && command.victim_tag == slow_victim_tag) begin
+        execute += 64'(slow_victim_delay);
+        slow_victim_valid = 1'b0;
+      end
     end
     if (execute < die_last_execute[command.die]) begin
       execute = die_last_execute[command.die];
@@ -2433,6 +2440,7 @@ module aphidel_hs_tb;
     longint start;
     int start_count;
     int evictions;
+    int slow_way;
     slice_id = 3'd1;
     set_round_trip(32, 32);
     power_on();
@@ -2566,29 +2574,78 @@ module aphidel_hs_tb;
 
     // Late write-backs under full-rate traffic. The victim of each eviction is read at once
     // and waits at the head of the retry queue until the WB_ACK, while spread reads finish.
-    fill_dirty_sets(0, 8'hA8, 4);
+    fill_dirty_sets(0, 8'hA8, 16);
     evictions = 0;
     background_on = 1'b1;
     fork
       background_traffic();
     join_none
-    for (int n = 0; n < 24; n++) begin
-      next_writeback_delay = 80;
-      r = send_read(address_of(fresh_tag(), n % 4, 'hA8 + n % 4, 12));
+    for (int n = 0; n < 16; n++) begin
+      next_writeback_delay = 40;
+      r = send_read(address_of(fresh_tag(), n % 8, 'hA8 + n, 12));
       while (!r.commanded) begin
         @(posedge clk);
       end
       if (r.command_writeback) begin
         evictions++;
-        w = send_read(address_of(r.command_victim_tag, n % 4, 'hA8 + n % 4, lowest_line(r.command_dirty)));
+        w = send_read(address_of(r.command_victim_tag, n % 8, 'hA8 + n, lowest_line(r.command_dirty)));
         wait_done(w);
       end
       next_writeback_delay = 0;
     end
     background_on = 1'b0;
     wait_idle();
-    if (evictions < 12) begin
-      fail($sformatf("only %0d of 24 misses under load evicted a dirty sector", evictions));
+    if (evictions != 16) begin
+      fail($sformatf("only %0d of 16 misses under load evicted a dirty sector", evictions));
+    end
+
+    // A read waits on a write-back entry at each depth from the top of the table, while the
+    // reads on the line entries below it finish. Transmit credits are held while the lookups
+    // issue, so the write-back entries of the misses ahead of it are all still in use.
+    for (int depth = 0; depth < 8; depth++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int n = 0; n < 8; n++) begin
+          wait_queue(2);
+          void'(send_write(address_of(fresh_tag(), b, 'hC0 + depth, n)));
+        end
+      end
+      wait_idle();
+      tx_credit_hold = 1'b1;
+      while (tx_available > 0) begin
+        logic [45:0] addr;
+        addr = working_line(rng.below(8), rng.below(working_sets));
+        if (addr != '0) begin
+          r = send_read(addr);
+          wait_done(r);
+        end
+      end
+      for (int k = 0; k < depth; k++) begin
+        void'(send_read(address_of(fresh_tag(), k, 'hC0 + depth, 14)));
+      end
+      slow_way = int'(tags.victim_way(3'(depth), 8'hC0 + depth, 8'h0));
+      slow_victim_tag = tags.tag[depth][8'hC0 + depth][slow_way];
+      slow_victim_valid = 1'b1;
+      slow_victim_delay = 60;
+      r = send_read(address_of(fresh_tag(), depth, 'hC0 + depth, 14));
+      w = send_read(address_of(slow_victim_tag, depth, 'hC0 + depth, 0));
+      // Reads on other dies, so that none of them waits behind the slow write-back
+      for (int k = 0; k < 15 - depth; ) begin
+        logic [45:0] addr;
+        int way;
+        addr = working_line(rng.below(8), rng.below(working_sets));
+        way = tags.hit_way(bank_of(addr), set_of(addr), addr[45:24]);
+        if (addr != '0 && way >= 0 && (3'(way) ^ slice_id) != (3'(slow_way) ^ slice_id)) begin
+          void'(send_read(addr));
+          k++;
+        end
+      end
+      step(40);
+      tx_credit_hold = 1'b0;
+      wait_done(w);
+      if (!r.command_writeback || r.command_victim_tag != slow_victim_tag) begin
+        fail("the miss ahead of the waiting read did not evict the sector it reads");
+      end
+      wait_idle();
     end
 
     // Same again with the read first
