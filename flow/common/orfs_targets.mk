@@ -30,10 +30,13 @@ do-abstract:
 	ls -l $(ABSTRACT_DIR)
 
 # Repair on the routed database
-# A level's ECO_TCL reads 5_route.odb and writes 6_1_fill.odb and its SDC, which the final report reads.
+# A level's ECO_TCL reads 5_route.odb with the parasitics that extract.tcl wrote from it, and writes
+# 6_1_fill.odb and its SDC, which the final report reads.
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(LOG_DIR)
+	EXTRACT_STAGE=5_route $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/extract.tcl > $(LOG_DIR)/6_1_extract.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/6_1_extract.log; exit 1; }
 	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_1_eco.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_eco.log; exit 1; }
 	tail -12 $(LOG_DIR)/6_1_eco.log
 
@@ -48,12 +51,13 @@ do-report:
 # Layout picture
 # OpenROAD's save_image renders nothing without a display, so klayout draws the DEF.
 IMAGE_STAGE ?= 3_place
+IMAGE_ROUTING ?= 0
 
 .PHONY: do-image
 do-image:
 	IMAGE_STAGE=$(IMAGE_STAGE) $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/image.tcl > $(LOG_DIR)/image.log 2>&1
 	$(KLAYOUT_CMD) -zz -r $(FLOW_SCRIPTS)/image.py -rd def_file=$(OBJECTS_DIR)/$(IMAGE_STAGE).def \
-		-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd width=2000 \
+		-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd width=2000 -rd routing=$(IMAGE_ROUTING) \
 		-rd out=$(REPORTS_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png >> $(LOG_DIR)/image.log 2>&1
 	ls -l $(REPORTS_DIR)/$(DESIGN_NAME)_$(IMAGE_STAGE).png
 

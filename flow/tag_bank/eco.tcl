@@ -5,26 +5,20 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extracted timing
-proc extract {name} {
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  report_tns
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
-define_process_corner -ext_model_index 0 X
-extract 6_1_eco_before
+set spef $::env(OBJECTS_DIR)/5_route.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_tns
+report_worst_slack -max
+report_worst_slack -min
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 
 # Repair
 # Only when the routed design misses. Cells that the repair leaves alone are locked while the new and
 # resized ones are legalized, and only the nets on those cells are routed again.
-if {$setup < 0 || $hold < 0} {
+set repaired [expr {$setup < 0 || $hold < 0}]
+if {$repaired} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -74,8 +68,17 @@ if {$setup < 0 || $hold < 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  extract 6_1_eco_after
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing after the repair
+# The database is written first, because extraction drops the router's patches.
+if {$repaired} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+}

@@ -78,7 +78,8 @@ INPUTS_tag_bank_final = flow/tag_bank/config.mk
 
 # tag_bank views for the top
 RESULT_tag_bank_abstract = build/tag_bank/abstract/tag_bank.lef
-PREVIOUS_tag_bank_abstract = place
+PREVIOUS_tag_bank_abstract = final
+ORFS_ARGS_tag_bank_abstract = ABSTRACT_STAGE=6_final
 TARGETS_tag_bank_abstract = do-abstract
 INPUTS_tag_bank_abstract = constraints/tag_bank.sdc flow/common/abstract.tcl \
 	flow/common/orfs_targets.mk
@@ -87,12 +88,15 @@ $(foreach stage,synth floorplan global-place place cts global-route detail-route
 	$(eval $(call orfs_stage,tag_bank,$(stage))))
 
 # tag_bank reports
-.PHONY: tag_bank-report tag_bank-image
+.PHONY: tag_bank-report tag_bank-image tag_bank-image-routed
 tag_bank-report: tag_bank-place
 	$(call orfs,tag_bank) do-report
 
 tag_bank-image: tag_bank-place
 	$(call orfs,tag_bank) do-image
+
+tag_bank-image-routed: tag_bank-final
+	$(call orfs,tag_bank) do-image IMAGE_STAGE=5_2_route IMAGE_ROUTING=1
 
 .PHONY: clean-tag_bank
 clean-tag_bank:
