@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a flow run that decided something, with the figures at the last
+stage it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
+and the fast corner for hold, against the flow constraints. Figures that rest
+on the typical-only SRAM model (derated by 10%) are estimates. Area is the
+standard-cell area plus the SRAMs. A dash means the stage did not give the
+figure.
+
+===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
+Run   Level         Stage reached    WNS ps  TNS ps    Hold ps   Overflow DRC   Area um2   Record
+===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
+P0    tag_bank      global place     -106    -10,369   --        --       --    7,709      ``p0-partition-outline.rst``
+P1    tag_bank      place            +0.2    0         --        --       --    7,971      ``p0-partition-outline.rst``
+P3    tag_bank      clock tree       -152    -83,801   -51       --       --    --         ``p3-partition-clock-tree.rst``
+P4    tag_bank      global route     +0.5    0         +15.0     0        --    8,311      ``p3-partition-clock-tree.rst``
+P5    tag_bank      final            +14.9   0         +8.0      0        0     8,311      ``p5-partition-route.rst``
+T2    aphidel_hs    global place     --      --        --        --       --    --         ``t1-top-global-place.rst``
+===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
+
+P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
+P1 to P4 with that of ``330d08b``, P5 with that of ``024e861``, and T2 with
+that of ``628b193``. Hold in P0 and P1 is with ideal clocks and is not listed.
