@@ -100,3 +100,8 @@ for {set k 0} {$k < $chains} {incr k} {
 
   puts [format "Scan chain %d: %d flops, %.0f um between flops" $k [llength $order] [ord::dbu_to_microns $length]]
 }
+
+# Supplies of the cells that timing-driven placement inserted
+# They come after the floorplan's connection rules were applied, and the database saved here is
+# checked for unconnected supplies.
+global_connect
