@@ -2782,14 +2782,29 @@ module aphidel_hs_tb;
     end
     wait_idle();
 
-    // Pseudo-LRU walk in every set of every bank: eight installs and then misses, each set
-    // visited once in a pass over all 2,048 sets, so every victim check is exact
+    // One half of a set busy while the root bit points at it
+    busy_half_round(8'hC4, 0);
+    busy_half_round(8'hC5, 1);
+
+    // Pseudo-LRU walk in every set of every bank: eight installs, then hits on ways drawn per set
+    // and misses, each set visited once in a pass over all 2,048 sets, so every victim check is
+    // exact. The drawn hits give every set its own tree, and a tree read from or written to the
+    // wrong set then shows as a wrong victim.
     set_round_trip(8, 8);
-    for (int pass = 0; pass < 11; pass++) begin
+    for (int pass = 0; pass < 14; pass++) begin
       for (int set = 0; set < 256; set++) begin
         for (int k = 0; k < 8; k++) begin
           logic [45:0] addr;
-          addr = address_of(fresh_tag(), bank_order[k], set, (pass + set) % 16);
+          logic [21:0] tag;
+          logic [2:0] touched;
+          int bank;
+          bank = bank_order[k];
+          tag = fresh_tag();
+          if (pass >= 8 && pass % 2 == 0) begin
+            touched = mix64((64'(pass) << 16) | (64'(bank) << 8) | 64'(set))[2:0];
+            tag = tags.tag[bank][set][touched];
+          end
+          addr = address_of(tag, bank, set, (pass + set) % 16);
           wait_queue(2);
           if ((pass + set + k) % 2 == 0) begin
             void'(send_write(addr));
@@ -2797,6 +2812,63 @@ module aphidel_hs_tb;
             void'(send_read(addr));
           end
         end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Victim walk with one half of a set busy. In every bank, fills in flight take the four ways of
+  // one half while hits on the other half keep the root bit pointing at it, so the fifth miss must
+  // turn to the other half.
+  task automatic busy_half_round(logic [7:0] set, int round);
+    mesh_request touch [8];
+    mesh_request miss [8];
+    mesh_request fills [$];
+    bit half;
+    logic [2:0] way;
+
+    for (int n = 0; n < 8; n++) begin
+      for (int b = 0; b < 8; b++) begin
+        wait_queue(2);
+        void'(send_read(address_of(fresh_tag(), b, set, n)));
+      end
+    end
+    wait_idle();
+
+    for (int k = 0; k < 5; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        half = 1'((b + round) % 2);
+        way = {~half, 2'(k % 4)};
+        touch[b] = send_write(address_of(tags.tag[b][set][way], b, set, 8 + k));
+      end
+      for (int b = 0; b < 8; b++) begin
+        wait_done(touch[b]);
+      end
+      set_round_trip(k < 4 ? 300 : 8, k < 4 ? 300 : 8);
+      for (int b = 0; b < 8; b++) begin
+        miss[b] = send_read(address_of(fresh_tag(), b, set, k));
+      end
+      for (int b = 0; b < 8; b++) begin
+        while (!miss[b].commanded) begin
+          @(posedge clk);
+        end
+      end
+      set_round_trip(32, 32);
+
+      for (int b = 0; b < 8; b++) begin
+        half = 1'((b + round) % 2);
+        way = miss[b].die ^ slice_id;
+        if (way[2] != (k < 4 ? half : ~half)) begin
+          fail($sformatf("miss %0d in bank %0d set %02h installed in way %0d", k, b, set, way));
+        end
+        if (k < 4) begin
+          fills.push_back(miss[b]);
+        end
+      end
+    end
+    foreach (fills[i]) begin
+      if (fills[i].claim.freed_cycle >= 0) begin
+        fail($sformatf("the fill of %s ended before the last miss of its set", describe(fills[i])));
       end
     end
     wait_idle();
