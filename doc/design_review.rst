@@ -184,7 +184,7 @@ model run by ``make model``, or a project check.
      - medium
      - The interface specification states 32 cycles as the largest round trip
        at full rate, and the forwarding table is sized from it (about 28
-       entries needed, 32 built).
+       entries needed, 48 built).
      - ``+test=workload`` (dies answering after 32 cycles)
    * - 20
      - The same-set window replaces the bypass from the bank's later stages,
@@ -200,3 +200,15 @@ model run by ``make model``, or a project check.
        pending-write register). The cost falls only on requests to one set
        within seven cycles, and the ``collide`` run records it.
      - ``model/pipeline.m``, ``+test=collide``, ``+test=evict``
+   * - 21
+     - With the same-set window in place, the pending-write bypass is never
+       taken. Two lookups of one set are at least seven cycles apart, and the
+       write mirror lets a bank read in at most two cycles in a row, so the
+       register has drained before the next lookup of its set. A fault in the
+       bypass word is invisible at the ports, and the mux serves no case.
+     - low
+     - Still open. The bypass guards the case in which the mirror's rule and
+       the window change apart. It is to be proved unreachable and removed,
+       or kept with a reason, before RTL freeze.
+     - testbench probe of the bypass select (rises only in reset); mutant
+       survivor in the bypass word
