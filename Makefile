@@ -27,6 +27,12 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# Hand-off views, from the final databases of both levels
+.PHONY: handoff
+handoff: aphidel_hs-final tag_bank-final
+	$(call orfs,aphidel_hs) do-abstract ABSTRACT_STAGE=6_final
+	scripts/handoff.sh
+
 # Protocol models, run outside CI
 -include model/model.mk
 
