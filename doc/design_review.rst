@@ -212,3 +212,18 @@ model run by ``make model``, or a project check.
        or kept with a reason, before RTL freeze.
      - testbench probe of the bypass select (rises only in reset); mutant
        survivor in the bypass word
+   * - 22
+     - Found by the message model. Two core resets leave two ``FLUSH_ACK``
+       flits queued at each die. The slice counts the older pair, becomes
+       ready and sends a read to die 0, whose ``DATA`` queues behind the newer
+       ``FLUSH_ACK``. A third reset follows, the newer pair completes its
+       flush before its ``FLUSH`` is sent, and the old ``DATA`` is taken as the
+       answer to a new request.
+     - medium
+     - The interface specification forbids asserting ``rst_n`` while a flush
+       is under way (from the end of the sweep until ``STATUS.ready``), so
+       at most one flush is ever in flight. A flush number carried in
+       ``FLUSH`` and ``FLUSH_ACK`` would lift the rule and is the fix to make
+       if the system cannot keep it.
+     - ``model/messages.m``; ``+test=reset_core`` resets only after the
+       slice is ready

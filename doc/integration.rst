@@ -32,7 +32,9 @@ Resets
 ------
 
 The two resets are active low, asserted asynchronously and released through
-synchronisers inside the slice. Either may be pulsed alone at any time. Their
+synchronisers inside the slice. Either may be pulsed alone at any time, except
+that ``rst_n`` must not be asserted again while the flush after a core reset
+is under way (until ``STATUS.ready`` is set, see the interface specification). Their
 release must come with ``clk`` running (and, for ``cfg_rst_n``,
 ``cfg_clk_phase`` toggling).
 

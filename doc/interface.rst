@@ -443,7 +443,12 @@ synchronised inside the slice, the slice:
    ``STATUS.ready``.
 
 Responses to commands sent before the reset therefore never complete new
-requests. The core-domain registers read their reset values from the first
+requests. A ``FLUSH_ACK`` carries nothing that tells one flush from another,
+so ``rst_n`` must not be asserted again while a flush is under way, that is
+from the end of the sweep until ``STATUS.ready`` is set. A second reset in
+that window can leave a ``FLUSH_ACK`` of the interrupted flush in flight,
+which the next flush would count, and the slice could become ready before an
+old ``DATA`` flit has arrived. The core-domain registers read their reset values from the first
 AXI transfer after the release.
 
 ``cfg_rst_n`` alone resets only the AXI4-Lite interface. While it is asserted
