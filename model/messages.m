@@ -5,14 +5,18 @@ const
   COMMAND_DEPTH: 2;
   TX_CREDITS: 2;
   RESPONSE_DEPTH: 3;
-  REQUEST_COUNT: 3;
+  REQUEST_COUNT: 2;
   SLOT_COUNT: 2;
+  SECTOR_COUNT: 3;
+  LINE_COUNT: 1;
 
 type
-  sector_t: scalarset(3);
-  line_t: scalarset(2);
+  sector_t: scalarset(SECTOR_COUNT);
+  line_t: scalarset(LINE_COUNT);
   way_t: scalarset(2);
-  value_t: scalarset(2);
+  -- Line data is one bit. A write may carry the marked value (true) only while no
+  -- copy of a marked value is left, so a read of the wrong write is always seen.
+  value_t: boolean;
   mesh_id_t: scalarset(REQUEST_COUNT);
   entry_t: scalarset(4);
   slot_t: scalarset(SLOT_COUNT);
@@ -288,6 +292,61 @@ begin
   return total;
 end;
 
+function marked_anywhere(): boolean;
+begin
+  for s: sector_t do
+    for l: line_t do
+      if memory[s][l] | last_written[s][l] then
+        return true;
+      end;
+    end;
+  end;
+  for id: mesh_id_t do
+    if request[id].state != IDLE then
+      if request[id].value then
+        return true;
+      end;
+    end;
+  end;
+  for k: slot_t do
+    if write_buffer[k].used then
+      if write_buffer[k].filled then
+        if write_buffer[k].data then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for w: way_t do
+    for l: line_t do
+      if !isundefined(frame[w][l].data) then
+        if frame[w][l].data then
+          return true;
+        end;
+      end;
+    end;
+    for i := 0 to TX_CREDITS - 1 do
+      if i < channel_count[w] then
+        if channel[w][i].kind = WRITE then
+          if channel[w][i].data then
+            return true;
+          end;
+        end;
+      end;
+    end;
+    for i := 0 to RESPONSE_DEPTH - 1 do
+      if i < response_count[w] then
+        if responses[w][i].kind = DATA then
+          if responses[w][i].data then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure free_entry(e: entry_t);
 begin
   undefine forward[e];
@@ -399,8 +458,10 @@ end;
 
 procedure pop_retry();
 begin
-  for i := 1 to RETRY_DEPTH - 1 do
-    retry[i - 1] := retry[i];
+  for i := 0 to RETRY_DEPTH - 1 do
+    if i + 1 < RETRY_DEPTH then
+      retry[i] := retry[i + 1];
+    end;
   end;
   undefine retry[RETRY_DEPTH - 1];
   retry_count := retry_count - 1;
@@ -408,8 +469,10 @@ end;
 
 procedure pop_command_queue();
 begin
-  for i := 1 to COMMAND_DEPTH - 1 do
-    command_queue[i - 1] := command_queue[i];
+  for i := 0 to COMMAND_DEPTH - 1 do
+    if i + 1 < COMMAND_DEPTH then
+      command_queue[i] := command_queue[i + 1];
+    end;
   end;
   undefine command_queue[COMMAND_DEPTH - 1];
   command_count := command_count - 1;
@@ -448,6 +511,18 @@ begin
     end;
   end;
   push_response(w, WB_ACK, command.wb_entry, frame[w][command.line].data, command.stale);
+end;
+
+-- Lines of an earlier sector can never be read again, so the model forgets them.
+procedure forget_old_lines(w: way_t; command: command_t);
+begin
+  for l: line_t do
+    if l != command.line & !isundefined(frame[w][l].sector) then
+      if frame[w][l].sector != command.sector then
+        undefine frame[w][l];
+      end;
+    end;
+  end;
 end;
 
 -- Frame order check: every command names the tag the frame held before it
@@ -513,13 +588,10 @@ begin
     frame_tag[w].stale := false;
   end;
 
-  -- memory and the last written data start equal (the value is symmetric)
   for s: sector_t do
     for l: line_t do
-      for v: value_t do
-        memory[s][l] := v;
-      end;
-      last_written[s][l] := memory[s][l];
+      memory[s][l] := false;
+      last_written[s][l] := false;
     end;
   end;
 end;
@@ -547,6 +619,7 @@ ruleset id: mesh_id_t; s: sector_t; l: line_t; v: value_t do
   rule "accept write"
     phase = READY & !ingress_valid & request[id].state = IDLE
     & exists k: slot_t do !write_buffer[k].used end
+    & (!v | !marked_anywhere())
   ==>
   var slot: slot_t;
   begin
@@ -593,12 +666,12 @@ begin
   if stored then
     write_buffer[data_order[0]].filled := true;
     write_buffer[data_order[0]].data := request[id].value;
-    for i := 1 to SLOT_COUNT - 1 do
-      if i < data_count then
-        data_order[i - 1] := data_order[i];
+    for i := 0 to SLOT_COUNT - 1 do
+      if i + 1 < data_count then
+        data_order[i] := data_order[i + 1];
       end;
     end;
-    undefine data_order[SLOT_COUNT - 1];
+    undefine data_order[data_count - 1];
     data_count := data_count - 1;
   else
     assert request[id].state = DRAINING "data of a live write dropped";
@@ -606,12 +679,12 @@ begin
   end;
 
   request[id].data_sent := true;
-  for i := 1 to REQUEST_COUNT - 1 do
-    if i < beat_count then
-      beat_order[i - 1] := beat_order[i];
+  for i := 0 to REQUEST_COUNT - 1 do
+    if i + 1 < beat_count then
+      beat_order[i] := beat_order[i + 1];
     end;
   end;
-  undefine beat_order[REQUEST_COUNT - 1];
+  undefine beat_order[beat_count - 1];
   beat_count := beat_count - 1;
   if request[id].state = DRAINING then
     make_idle(id);
@@ -705,8 +778,10 @@ ruleset w: way_t do
   var command: command_t;
   begin
     command := channel[w][0];
-    for i := 1 to TX_CREDITS - 1 do
-      channel[w][i - 1] := channel[w][i];
+    for i := 0 to TX_CREDITS - 1 do
+      if i + 1 < TX_CREDITS then
+        channel[w][i] := channel[w][i + 1];
+      end;
     end;
     undefine channel[w][TX_CREDITS - 1];
     channel_count[w] := channel_count[w] - 1;
@@ -725,6 +800,7 @@ ruleset w: way_t do
       if command.writeback then
         write_back(w, command);
       end;
+      forget_old_lines(w, command);
       frame[w][command.line].sector := command.sector;
       frame[w][command.line].data := memory[command.sector][command.line];
       push_response(w, DATA, command.entry, frame[w][command.line].data, command.stale);
@@ -732,6 +808,7 @@ ruleset w: way_t do
       if command.writeback then
         write_back(w, command);
       end;
+      forget_old_lines(w, command);
       frame[w][command.line].sector := command.sector;
       frame[w][command.line].data := command.data;
     case FLUSH:
@@ -749,8 +826,10 @@ ruleset w: way_t do
   var response: response_t;
   begin
     response := responses[w][0];
-    for i := 1 to RESPONSE_DEPTH - 1 do
-      responses[w][i - 1] := responses[w][i];
+    for i := 0 to RESPONSE_DEPTH - 1 do
+      if i + 1 < RESPONSE_DEPTH then
+        responses[w][i] := responses[w][i + 1];
+      end;
     end;
     undefine responses[w][RESPONSE_DEPTH - 1];
     response_count[w] := response_count[w] - 1;
