@@ -60,24 +60,33 @@ module d2d_tx
   end
 
   // Command queue
-  d2d_command_t                queue [COMMAND_QUEUE_DEPTH];
-  logic [POINTER_WIDTH-1:0]    queue_head;
-  logic [POINTER_WIDTH-1:0]    queue_tail;
-  logic [POINTER_WIDTH:0]      queue_count;
-  logic                        queue_empty;
-  logic                        queue_push;
-  logic                        queue_pop;
+  //
+  // The oldest command is copied into a head register, so the wide header and
+  // data select starts at flops. The one-hot pointer queue_after_head points at
+  // the entry behind the head, which the register loads on a pop.
+  d2d_command_t                   queue [COMMAND_QUEUE_DEPTH];
+  d2d_command_t                   head_command;
+  d2d_command_t                   behind_command;
+  logic [COMMAND_QUEUE_DEPTH-1:0] queue_after_head;
+  logic [POINTER_WIDTH-1:0]       queue_tail;
+  logic [POINTER_WIDTH:0]         queue_count;
+  logic                           queue_empty;
+  logic                           queue_single;
+  logic                           queue_push;
+  logic                           queue_pop;
+  logic                           head_load;
 
   assign queue_empty = queue_count == 0;
+  assign queue_single = queue_count == 1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head <= '0;
+      queue_after_head <= COMMAND_QUEUE_DEPTH'(2);
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
       if (queue_pop) begin
-        queue_head <= queue_head + 1'b1;
+        queue_after_head <= {queue_after_head[COMMAND_QUEUE_DEPTH-2:0], queue_after_head[COMMAND_QUEUE_DEPTH-1]};
       end
       if (queue_push) begin
         queue_tail <= queue_tail + 1'b1;
@@ -106,6 +115,34 @@ module d2d_tx
     end
 
     assign queue[i] = stored;
+  end
+
+  always_comb begin
+    behind_command = '0;
+    for (int i = 0; i < COMMAND_QUEUE_DEPTH; i++) begin
+      if (queue_after_head[i]) begin
+        behind_command = behind_command | queue[i];
+      end
+    end
+  end
+
+  // Head register
+  //
+  // A pop from a queue of one loads the command pushed in the same cycle, if
+  // any, because that entry is only being written.
+  logic head_clock;
+
+  assign head_load = queue_empty || queue_pop;
+
+  clock_gate u_head_clock_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_command <= queue_empty || queue_single ? command : behind_command;
   end
 
   // Flush sequence
@@ -147,7 +184,7 @@ module d2d_tx
   logic         data_send;
   logic         last_beat_send;
 
-  assign candidate = queue_empty ? command : queue[queue_head];
+  assign candidate = queue_empty ? command : head_command;
   assign candidate_valid = !queue_empty || command_valid;
   assign candidate_write = candidate.op == CMD_WRITE;
 
@@ -166,8 +203,11 @@ module d2d_tx
   assign data_send = write_send || (credit_held && owed_valid);
   assign send = header_send || data_send;
   assign last_beat_send = credit_held && owed_valid && owed_beat;
-  assign queue_pop = header_send && !flushing && !queue_empty;
-  assign queue_push = command_valid && !(header_send && !flushing && queue_empty);
+
+  // A command sent on arrival is pushed and popped in the same cycle, which
+  // keeps the late send decision out of the entry clock gates.
+  assign queue_pop = header_send && !flushing;
+  assign queue_push = command_valid;
 
   // Data field source
   assign read_slot = owed_valid ? owed_slot : candidate.slot;
