@@ -442,7 +442,7 @@ begin
   return false;
 end;
 
--- Helpers
+-- Functions
 
 procedure clear_lookup(var lookup: lookup_t);
 begin

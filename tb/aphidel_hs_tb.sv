@@ -382,7 +382,7 @@ module aphidel_hs_tb;
                      r.id, r.addr, r.accepted_cycle);
   endfunction
 
-  // Address helpers
+  // Address functions
   function automatic logic [45:0] address_of(logic [21:0] tag, int bank, int set, int line);
     return make_address(tag, slice_id, 3'(bank), 8'(set), 4'(line));
   endfunction
