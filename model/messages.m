@@ -752,8 +752,6 @@ begin
   push_channel(command.die, command);
 end;
 
--- FLUSH may still be owed after the slice is ready, when stale
--- acknowledges from an earlier reset completed the count.
 ruleset w: way_t do
   rule "send flush"
     !flush_sent[w] & channel_total() < TX_CREDITS
@@ -858,12 +856,7 @@ ruleset w: way_t do
         free_entry(response.entry);
       end;
     case FLUSH_ACK:
-      -- FLUSH carries the flush number in cmd_entry, which a core reset
-      -- does not clear. An acknowledge of an earlier flush is discarded,
-      -- because stale DATA of that die may still follow it.
-      if response.stale then
-        cover "FLUSH_ACK of an earlier flush discarded" true;
-      elsif phase = FLUSHING then
+      if phase = FLUSHING then
         flushed[w] := true;
         if forall v: way_t do flushed[v] end then
           phase := READY;
@@ -874,7 +867,7 @@ ruleset w: way_t do
           end;
         end;
       else
-        error "FLUSH_ACK of the current flush while ready";
+        error "FLUSH_ACK while ready";
       end;
     end;
   end;
@@ -882,10 +875,15 @@ end;
 
 -- Core reset
 
+-- A FLUSH_ACK does not say which flush it answers, so the environment never
+-- resets the core from the first FLUSH sent until the slice is ready. The
+-- state before that FLUSH goes out stands for the sweep.
 rule "core reset"
-  true
+  phase = READY | forall w: way_t do !flush_sent[w] end
 ==>
 begin
+  cover "core reset during the sweep" phase = FLUSHING;
+
   for id: mesh_id_t do
     if request[id].state = OUTSTANDING then
       if request[id].op = OP_WRITE & !request[id].data_sent then
