@@ -998,7 +998,7 @@ keeps in reserve for the kit update (8% more wire capacitance on M1 to M3,
 SRAMs is the fallback, at one cycle of forward latency.
 
 The issue match in cycle 1 is the top's hardest path. It compares 40 address
-bits against 32 table entries and 8 retry entries, and 11 bank and set bits
+bits against 48 table entries and 8 retry entries, and 11 bank and set bits
 against the 6 entries of the window, then decides and reserves. We estimate
 about 17 logic levels, about 530 ps with clock to output, setup and
 uncertainty. Flags such as "a read can issue" are computed a cycle ahead and
