@@ -56,18 +56,27 @@ module d2d_rx
   assign consumed_now = d2d_rx_valid && !keep_data;
 
   // Receive buffer
-  buffer_entry_t            buffer [RECEIVE_DEPTH];
-  logic [POINTER_WIDTH-1:0] buffer_head;
-  logic [POINTER_WIDTH-1:0] buffer_tail;
-  logic [POINTER_WIDTH:0]   buffer_count;
+  //
+  // The head pointer is one-hot, and the entry, beat and status of the head
+  // are kept in their own register, so the id lookup and the payload select
+  // toward mesh_rsp start at flops.
+  buffer_entry_t [RECEIVE_DEPTH-1:0] buffer;
+  logic [RECEIVE_DEPTH-1:0]          buffer_head;
+  logic [RECEIVE_DEPTH-1:0]          buffer_behind;
+  logic [POINTER_WIDTH-1:0]          buffer_tail;
+  logic [POINTER_WIDTH:0]            buffer_count;
+
+  assign buffer_behind = {buffer_head[RECEIVE_DEPTH-2:0], buffer_head[RECEIVE_DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_head <= '0;
+      buffer_head <= RECEIVE_DEPTH'(1);
       buffer_tail <= '0;
       buffer_count <= '0;
     end else begin
-      buffer_head <= buffer_head + POINTER_WIDTH'(data_pop);
+      if (data_pop) begin
+        buffer_head <= buffer_behind;
+      end
       buffer_tail <= buffer_tail + POINTER_WIDTH'(keep_data);
       buffer_count <= buffer_count + (POINTER_WIDTH + 1)'(keep_data) - (POINTER_WIDTH + 1)'(data_pop);
     end
@@ -92,14 +101,55 @@ module d2d_rx
   end
 
   // Buffer head
-  buffer_entry_t head_entry;
+  logic [1:0]             head_status;
+  logic                   head_beat;
+  logic [ENTRY_WIDTH-1:0] head_entry;
+  logic [1:0]             behind_status;
+  logic                   behind_beat;
+  logic [ENTRY_WIDTH-1:0] behind_entry;
+  logic                   head_from_flit;
+  logic                   head_from_behind;
 
-  assign head_entry = buffer[buffer_head];
+  always_comb begin
+    behind_status = '0;
+    behind_beat = 1'b0;
+    behind_entry = '0;
+    data_payload = '0;
+    for (int i = 0; i < RECEIVE_DEPTH; i++) begin
+      if (buffer_behind[i]) begin
+        behind_status = behind_status | buffer[i].status;
+        behind_beat = behind_beat | buffer[i].beat;
+        behind_entry = behind_entry | buffer[i].entry;
+      end
+      if (buffer_head[i]) begin
+        data_payload = data_payload | buffer[i].data;
+      end
+    end
+  end
+
+  assign head_from_flit = keep_data && (buffer_count == 0 || (buffer_count == 1 && data_pop));
+  assign head_from_behind = data_pop && buffer_count > 1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_status <= '0;
+      head_beat <= 1'b0;
+      head_entry <= '0;
+    end else if (head_from_behind) begin
+      head_status <= behind_status;
+      head_beat <= behind_beat;
+      head_entry <= behind_entry;
+    end else if (head_from_flit) begin
+      head_status <= flit.status;
+      head_beat <= flit.beat;
+      head_entry <= flit.entry;
+    end
+  end
+
   assign data_valid = buffer_count != 0;
-  assign data_entry = head_entry.entry;
-  assign data_beat = head_entry.beat;
-  assign data_status = head_entry.status;
-  assign data_payload = head_entry.data;
+  assign data_entry = head_entry;
+  assign data_beat = head_beat;
+  assign data_status = head_status;
 
   // Write-back acknowledge
   always_ff @(posedge clk) begin

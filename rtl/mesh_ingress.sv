@@ -183,6 +183,13 @@ module mesh_ingress
   end
 
   // Writes waiting for data, oldest in entry 0
+  //
+  // A write joins the list one cycle after its handshake, so no port input
+  // reaches the list. Its first beat can be presented in the next cycle and
+  // meets the list a cycle later again, so it always finds the entry.
+  logic        push_valid;
+  logic [2:0]  push_slot;
+  logic [11:0] push_id;
   logic [2:0]  wait_slot [SLOT_COUNT];
   logic [11:0] wait_id [SLOT_COUNT];
   logic [3:0]  wait_count;
@@ -190,6 +197,19 @@ module mesh_ingress
   logic        beat_match;
   logic        wait_pop;
   logic [3:0]  push_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= accept_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_slot <= free_slot;
+    push_id <= mesh_req_id;
+  end
 
   assign beat_match = beat_valid && wait_count != 0 && beat_id == wait_id[0] && beat_last == wait_beat;
   assign wait_pop = beat_match && beat_last;
@@ -200,7 +220,7 @@ module mesh_ingress
       wait_count <= '0;
       wait_beat <= 1'b0;
     end else begin
-      wait_count <= push_position + 4'(accept_write);
+      wait_count <= push_position + 4'(push_valid);
       if (wait_pop) begin
         wait_beat <= 1'b0;
       end else if (beat_match) begin
@@ -211,9 +231,9 @@ module mesh_ingress
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOT_COUNT; i++) begin
-      if (accept_write && push_position == 4'(i)) begin
-        wait_slot[i] <= free_slot;
-        wait_id[i] <= mesh_req_id;
+      if (push_valid && push_position == 4'(i)) begin
+        wait_slot[i] <= push_slot;
+        wait_id[i] <= push_id;
       end else if (wait_pop && i < SLOT_COUNT - 1) begin
         wait_slot[i] <= wait_slot[i + 1];
         wait_id[i] <= wait_id[i + 1];
