@@ -52,6 +52,11 @@ if {[llength [get_lib_cells -quiet */fakeram_256x64]]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Slew limit
+# The partitions' views carry no slew limit on their pins, so the kit's 320 ps is set on the whole
+# design. Without it the request nets of the spine reach the far partitions unbuffered.
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
@@ -112,6 +117,18 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}$core_clock -min 0 $scan_inputs
   set_output_delay {*}$core_clock -max 100 [get_ports scan_out*]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+}
+
+# Scan enable in the flow
+# scan_en is held at 0 in func and changes only while the chains shift at 100 MHz, so the flow gives
+# its paths the shift period of 10 ns (ten clk or five cfg_clk periods) with the shift budget outside,
+# as sign-off times them in shift. Hold stays where it was without the multicycle.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
+  set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 9 -hold -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 5 -setup -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # Strap

@@ -5,7 +5,8 @@ Each row is a flow run that decided something, with the figures at the last
 stage it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
 and the fast corner for hold, against the flow constraints. Figures that rest
 on the typical-only SRAM model (derated by 10%) are estimates. Area is the
-standard-cell area plus the SRAMs. A dash means the stage did not give the
+standard-cell area plus the SRAMs at the partition, and the top's own
+cell area at the top. A dash means the stage did not give the
 figure.
 
 ===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
@@ -17,6 +18,8 @@ P3    tag_bank      clock tree       -152    -83,801   -51       --       --    
 P4    tag_bank      global route     +0.5    0         +15.0     0        --    8,311      ``p3-partition-clock-tree.rst``
 P5    tag_bank      final            +14.9   0         +8.0      0        0     8,311      ``p5-partition-route.rst``
 T2    aphidel_hs    global place     --      --        --        --       --    --         ``t1-top-global-place.rst``
+T3    aphidel_hs    place            -358    -428,000  +0.5      --       --    9,298      ``t3-top-placement.rst``
+T4    aphidel_hs    place            -1.0    -5.1      +0.45     --       --    9,335      ``t3-top-placement.rst``
 ===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),

@@ -27,6 +27,11 @@ export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/black_box.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/aphidel_hs.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# Adders are left to ABC. Mapped onto the kit's full and half adders they ripple, and the table's
+# occupancy count and the credit and pointer counters missed the cycle by 200 to 340 ps after
+# placement. Without the map the top has 270 cells fewer.
+export ADDER_MAP_FILE =
+
 # Floorplan
 # The outline follows from the partition's LEF (outline.tcl). Mapping leaves a buffer on about one
 # net in ten, which the floorplan removes, so that the cell count is the logic's.
@@ -48,15 +53,19 @@ export MAX_ROUTING_LAYER = M7
 # close to their pins and the spine root instead of spreading them over the whole head.
 # Routability-driven placement is off: it spreads the demand of every net from the head to a
 # partition over the partition's blocked layers, and reads most of the die as overflowing.
-# The ports are buffered by ports.tcl, which puts the buffers in the head's group. Buffers that
-# timing-driven placement would keep join no group either, so it keeps none (GPL_KEEP_OVERFLOW).
+# The ports are buffered after global placement (global_place.tcl), where the buffers can join the
+# head's group. Buffers that timing-driven placement would keep join no group either, so it keeps
+# none (GPL_KEEP_OVERFLOW).
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/ports.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/head.tcl
+
+# The detailed placement improver ignores the head's fence: it pulled the result register's flops
+# onto the spine, and the region check then fails (DPL-0008).
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Timing repair

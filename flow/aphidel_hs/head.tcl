@@ -7,9 +7,20 @@
 set block [ord::get_db_block]
 set head [$block findGroup head]
 set boundary [lindex [[$head getRegion] getBoundaries] 0]
-set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
-set spine_south [[[$block findInst u_bank0] getBBox] yMax]
-set spine_north [[[$block findInst u_bank4] getBBox] yMin]
+
+# Spine rows, between the two partition rows and east of the head
+set bank_west [[[$block findInst u_bank0] getBBox] xMin]
+set bank_south [[[$block findInst u_bank0] getBBox] yMax]
+set bank_north [[[$block findInst u_bank4] getBBox] yMin]
+set spine_south $bank_north
+set spine_north $bank_south
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $bank_west && [$box yMin] >= $bank_south && [$box yMax] <= $bank_north} {
+    set spine_south [expr {min($spine_south, [$box yMin])}]
+    set spine_north [expr {max($spine_north, [$box yMax])}]
+  }
+}
 
 set returned 0
 set joined 0
@@ -34,7 +45,7 @@ foreach inst [$block getInsts] {
       $head addInst $inst
       incr joined
     } else {
-      set spine_y [expr {min(max($y, $spine_south + $halo), $spine_north - $halo - [$box getDY])}]
+      set spine_y [expr {min(max($y, $spine_south), $spine_north - [$box getDY])}]
       if {$spine_y != $y} {
         $inst setLocation $x $spine_y
         incr moved

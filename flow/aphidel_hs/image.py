@@ -6,8 +6,8 @@ dbu = float(rows[0][5])
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("aphidel_hs")
-styles = {"die": 0x606060, "partition": 0x4070c0, "logic": 0x60b060, "flop": 0x207020,
-          "spine": 0xe04040, "pin": 0xffa000, "name": 0xffffff}
+styles = {"die": 0x606060, "partition": 0x4070c0, "logic": 0x60b060, "flop": 0xd8b040,
+          "spine": 0xe04040, "pin": 0xffffff, "name": 0xffffff}
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(styles)}
 
 def box(row):
@@ -17,7 +17,7 @@ for row in rows:
     if row[0] == "die":
         top.shapes(layers["die"]).insert(box(row))
     elif row[0] == "pin":
-        top.shapes(layers["pin"]).insert(box(row).enlarged(150, 150))
+        top.shapes(layers["pin"]).insert(box(row).enlarged(400, 400))
     else:
         top.shapes(layers[row[0]]).insert(box(row))
         if row[0] == "partition":

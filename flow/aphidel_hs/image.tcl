@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
     set kind partition
   } elseif {[$master getType] ne "CORE"} {
     continue
-  } elseif {[$inst getRegion] eq "NULL"} {
+  } elseif {[$inst getGroup] eq "NULL"} {
     set kind spine
   } elseif {[$master isSequential]} {
     set kind flop

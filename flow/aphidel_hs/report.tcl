@@ -25,9 +25,15 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set head [[lindex [[$block findRegion head] getBoundaries] 0] getBox]
-set head_area [expr {[ord::dbu_to_microns [$head dx]] * [ord::dbu_to_microns [$head dy]]}]
+set head [lindex [[$block findRegion head] getBoundaries] 0]
+set head_area [expr {[ord::dbu_to_microns [$head getDX]] * [ord::dbu_to_microns [$head getDY]]}]
 puts [format "Top cells %d (%d buffers), %.0f um2, %.1f%% of the head" $cells $buffers $area [expr {100 * $area / $head_area}]]
+source $::env(PROJECT_DIR)/flow/common/vt_share.tcl
+
+# Worst paths by group
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {capacitance slew fanout} -digits 1
 
 # Spine paths
 # Issue register to each partition's inputs, and each partition's outputs to the result register
@@ -67,7 +73,9 @@ while {[gets $file line] >= 0} {
   }
   set x0 [expr {min(max($x0 / 1000.0, 0), $head_xmax)}]
   set x1 [expr {min(max($x1 / 1000.0, 0), $head_xmax)}]
-  dict incr used $layer0 0
+  if {![dict exists $used $layer0]} {
+    dict set used $layer0 0.0
+  }
   dict set used $layer0 [expr {[dict get $used $layer0] + abs($x1 - $x0) + abs($y1 - $y0) / 1000.0 * ($x0 < $head_xmax)}]
 }
 close $file

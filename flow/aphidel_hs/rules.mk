@@ -36,8 +36,8 @@ INPUTS_aphidel_hs_floorplan = flow/aphidel_hs/config.mk flow/aphidel_hs/outline.
 RESULT_aphidel_hs_global-place = build/aphidel_hs/results/3_3_place_gp.odb
 PREVIOUS_aphidel_hs_global-place = floorplan
 TARGETS_aphidel_hs_global-place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-INPUTS_aphidel_hs_global-place = flow/aphidel_hs/config.mk flow/aphidel_hs/ports.tcl \
-	flow/aphidel_hs/global_place.tcl flow/aphidel_hs/scan.tcl
+INPUTS_aphidel_hs_global-place = flow/aphidel_hs/config.mk flow/aphidel_hs/global_place.tcl \
+	flow/aphidel_hs/scan.tcl
 
 # aphidel_hs repair and detailed placement
 RESULT_aphidel_hs_place = build/aphidel_hs/results/3_place.odb
