@@ -141,8 +141,6 @@ module aphidel_hs
   logic [ENTRY_WIDTH-1:0]        second_entry;
   logic                          advance_read;
   logic                          advance_write;
-  logic                          allocate_read;
-  logic                          allocate_write;
   logic [TAG_WIDTH-1:0]          allocate_tag;
   logic [2:0]                    allocate_bank;
   logic [SET_WIDTH-1:0]          allocate_set;
@@ -352,8 +350,6 @@ module aphidel_hs
     .second_entry(second_entry),
     .advance_read(advance_read),
     .advance_write(advance_write),
-    .allocate_read(allocate_read),
-    .allocate_write(allocate_write),
     .allocate_tag(allocate_tag),
     .allocate_bank(allocate_bank),
     .allocate_set(allocate_set),
@@ -413,8 +409,10 @@ module aphidel_hs
     .second_entry(second_entry),
     .advance_read(advance_read),
     .advance_write(advance_write),
-    .allocate_read(allocate_read),
-    .allocate_write(allocate_write),
+    .issue_valid(issue_valid),
+    .issue_write(issue_write),
+    .issue_line_entry(issue_line_entry),
+    .issue_reservation(issue_reservation),
     .allocate_tag(allocate_tag),
     .allocate_bank(allocate_bank),
     .allocate_set(allocate_set),

@@ -2,7 +2,8 @@
 // reservation that a lookup may turn into its write-back at cycle 7. Every cycle each entry is
 // compared with the ingress request, and with the retry-queue head as the table will stand in
 // the next cycle, giving line and sector conflicts and the busy ways of the set. Two free
-// entries are picked a cycle ahead, so the issue decision only sets flags in chosen entries.
+// entries are picked a cycle ahead and take the candidate's fields. Their flags are set a cycle
+// after issue from the issue register, and until then the compares see them through that register.
 module forward_table
   import aphidel_pkg::*;
 #(
@@ -35,8 +36,10 @@ module forward_table
   output logic [ENTRY_WIDTH-1:0] second_entry,
   input  logic                   advance_read,
   input  logic                   advance_write,
-  input  logic                   allocate_read,
-  input  logic                   allocate_write,
+  input  logic                   issue_valid,
+  input  logic                   issue_write,
+  input  logic [ENTRY_WIDTH-1:0] issue_line_entry,
+  input  logic [ENTRY_WIDTH-1:0] issue_reservation,
   input  logic [TAG_WIDTH-1:0]   allocate_tag,
   input  logic [2:0]             allocate_bank,
   input  logic [SET_WIDTH-1:0]   allocate_set,
@@ -80,6 +83,12 @@ module forward_table
   logic [SET_WIDTH-1:0]   entry_set [FWD_ENTRIES];
   logic [LINE_WIDTH-1:0]  entry_line_index [FWD_ENTRIES];
   logic [ID_WIDTH-1:0]    entry_id [FWD_ENTRIES];
+
+  // Entries taken by the lookup in the issue register, flagged at the end of this cycle
+  logic [FWD_ENTRIES-1:0] issued_used;
+  logic [FWD_ENTRIES-1:0] issued_line;
+  logic [FWD_ENTRIES-1:0] used_flag;
+  logic [FWD_ENTRIES-1:0] line_flag;
 
   // Picked free entries
   logic [FWD_ENTRIES-1:0] first_pick;
@@ -135,15 +144,26 @@ module forward_table
     return index;
   endfunction
 
+  // Flags as the table stands
+  always_comb begin
+    for (int i = 0; i < FWD_ENTRIES; i++) begin
+      issued_used[i] = issue_valid && (issue_line_entry == ENTRY_WIDTH'(i) || issue_reservation == ENTRY_WIDTH'(i));
+      issued_line[i] = issue_valid && !issue_write && issue_line_entry == ENTRY_WIDTH'(i);
+    end
+  end
+
+  assign used_flag = entry_used | issued_used;
+  assign line_flag = entry_line | issued_line;
+
   // Per-entry compare
   always_comb begin
     for (int i = 0; i < FWD_ENTRIES; i++) begin
       ingress_same_set[i] = (entry_bank[i] == ingress_bank) && (entry_set[i] == ingress_set);
       ingress_hits[i] = ingress_same_set[i] && (entry_tag[i] == ingress_tag) &&
-                        (entry_sector[i] || (entry_line[i] && (entry_line_index[i] == ingress_line)));
+                        (entry_sector[i] || (line_flag[i] && (entry_line_index[i] == ingress_line)));
       head_same_set[i] = (entry_bank[i] == head_bank) && (entry_set[i] == head_set);
       head_hits[i] = head_same_set[i] && (entry_tag[i] == head_tag) &&
-                     (entry_sector[i] || (entry_line[i] && (entry_line_index[i] == head_line)));
+                     (entry_sector[i] || (line_flag[i] && (entry_line_index[i] == head_line)));
     end
   end
 
@@ -176,7 +196,7 @@ module forward_table
   end
 
   // Next free entries
-  assign remaining = ~entry_used & ~first_pick & ~second_pick;
+  assign remaining = ~used_flag & ~first_pick & ~second_pick;
   assign remaining_below = any_below(remaining);
   assign remaining_above = any_above(remaining);
   assign lowest_remaining = remaining & ~remaining_below;
@@ -212,6 +232,9 @@ module forward_table
   assign second_entry = encode(second_pick);
 
   // Entry flags
+  //
+  // A release or cycle-7 update in the cycle after issue acts on top of the new flags, as it
+  // would have if the flags had been set at issue.
   always_ff @(posedge clk) begin
     for (int i = 0; i < FWD_ENTRIES; i++) begin
       if (rst) begin
@@ -219,23 +242,26 @@ module forward_table
         entry_line[i] <= 1'b0;
         entry_sector[i] <= 1'b0;
         entry_busy[i] <= 1'b0;
-      end else if ((first_pick[i] && (allocate_read || allocate_write)) || (second_pick[i] && allocate_read)) begin
-        entry_used[i] <= 1'b1;
-        entry_line[i] <= first_pick[i] && allocate_read;
-      end else if ((beat_done_valid && beat_done_entry == ENTRY_WIDTH'(i)) ||
-                   (writeback_ack_valid && writeback_ack_entry == ENTRY_WIDTH'(i))) begin
-        entry_used[i] <= 1'b0;
-        entry_line[i] <= 1'b0;
-        entry_sector[i] <= 1'b0;
-        entry_busy[i] <= 1'b0;
-      end else if (update_valid && update_read && update_line_entry == ENTRY_WIDTH'(i)) begin
-        entry_used[i] <= !update_fatal;
-        entry_line[i] <= !update_fatal;
-        entry_busy[i] <= update_fill && !update_fatal;
-      end else if (update_valid && update_reservation == ENTRY_WIDTH'(i)) begin
-        entry_used[i] <= update_writeback;
-        entry_sector[i] <= update_writeback;
-        entry_busy[i] <= update_writeback;
+      end else begin
+        if (issued_used[i]) begin
+          entry_used[i] <= 1'b1;
+          entry_line[i] <= issued_line[i];
+        end
+        if ((beat_done_valid && beat_done_entry == ENTRY_WIDTH'(i)) ||
+            (writeback_ack_valid && writeback_ack_entry == ENTRY_WIDTH'(i))) begin
+          entry_used[i] <= 1'b0;
+          entry_line[i] <= 1'b0;
+          entry_sector[i] <= 1'b0;
+          entry_busy[i] <= 1'b0;
+        end else if (update_valid && update_read && update_line_entry == ENTRY_WIDTH'(i)) begin
+          entry_used[i] <= !update_fatal;
+          entry_line[i] <= !update_fatal;
+          entry_busy[i] <= update_fill && !update_fatal;
+        end else if (update_valid && update_reservation == ENTRY_WIDTH'(i)) begin
+          entry_used[i] <= update_writeback;
+          entry_sector[i] <= update_writeback;
+          entry_busy[i] <= update_writeback;
+        end
       end
     end
   end
@@ -324,7 +350,7 @@ module forward_table
     if (rst) begin
       entries_in_use <= '0;
     end else begin
-      entries_in_use <= used_count;
+      entries_in_use <= used_count + 8'(issue_valid) + 8'(issue_valid && !issue_write);
     end
   end
 

@@ -48,8 +48,6 @@ module issue_stage
   input  logic [ENTRY_WIDTH-1:0]        second_entry,
   output logic                          advance_read,
   output logic                          advance_write,
-  output logic                          allocate_read,
-  output logic                          allocate_write,
   output logic [TAG_WIDTH-1:0]          allocate_tag,
   output logic [2:0]                    allocate_bank,
   output logic [SET_WIDTH-1:0]          allocate_set,
@@ -200,8 +198,6 @@ module issue_stage
   assign candidate_write = head_go ? head_write : request_write;
   assign advance_read = could_issue && !candidate_write;
   assign advance_write = could_issue && candidate_write;
-  assign allocate_read = issue && !candidate_write;
-  assign allocate_write = issue && candidate_write;
   assign allocate_tag = head_go ? head_tag : request_tag;
   assign allocate_bank = head_go ? head_bank : request_bank;
   assign allocate_set = head_go ? head_set : request_set;

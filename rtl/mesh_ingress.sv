@@ -3,9 +3,10 @@
 // Requests are hashed at the port and registered in the ingress register, with
 // one skid entry behind it so that the registered mesh_req_ready keeps the full
 // request rate. A write takes the lowest free write-buffer slot at its handshake
-// and joins a queue of writes waiting for data. Data beats are registered at the
-// port and stored in the next cycle if they match the head of that queue, or
-// dropped. A slot is freed once it has been released and holds both beats.
+// and joins a queue of writes waiting for data a cycle later. Data beats are
+// registered at the port and stored in the next cycle if they match the head of
+// that queue, or dropped. A slot is freed once it has been released and holds
+// both beats.
 module mesh_ingress
   import aphidel_pkg::*;
 (
