@@ -48,6 +48,18 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 
+# Port buffer
+# The master that port buffering gave the other outputs, for the scan outputs that it passed by.
+set port_buffer NULL
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+  set source [driver [$port getNet]]
+  if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+    set port_buffer [[$source getInst] getMaster]
+    break
+  }
+}
+
 for {set k 0} {$k < $chains} {incr k} {
   set column [lrange $flops [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
   set half [expr {[llength $column] / 2}]
@@ -83,12 +95,22 @@ for {set k 0} {$k < $chains} {incr k} {
   }
 
   # Chain tail
-  # scan_out[k] is tied low in the RTL. The tie, behind any port buffer, gives way to the last flop.
-  set sink [$block findBTerm "scan_out\[$k\]"]
+  # scan_out[k] is tied low in the RTL, and port buffering passes a tied port by. The tie, behind any
+  # port buffer, gives way to the last flop, and a port left without a buffer gets one at that flop.
+  set port [$block findBTerm "scan_out\[$k\]"]
+  set sink $port
   set source [driver [$sink getNet]]
   while {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
     set sink [[$source getInst] findITerm A]
     set source [driver [$sink getNet]]
+  }
+  if {$sink eq $port} {
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$k]
+    $buffer setLocation {*}[[lindex $order end 2] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_tail_$k]
+    [$buffer findITerm Y] connect $net
   }
   set tied [$sink getNet]
   $sink disconnect

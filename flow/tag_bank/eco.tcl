@@ -1,8 +1,11 @@
 # Repair on the routed database
+# A miss that routing leaves is mended by Vt swaps alone. The flavours of a cell share its footprint
+# and pins, so no wire moves and no net is routed again: setup by swapping the cells of failing paths
+# to a faster flavour, hold by swapping the cells of failing short paths to a slower one where their
+# own setup slack allows it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # Extracted timing
 set spef $::env(OBJECTS_DIR)/5_route.spef
@@ -11,74 +14,70 @@ read_spef -corner fast $spef
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
 
-# Repair
-# Only when the routed design misses. Cells that the repair leaves alone are locked while the new and
-# resized ones are legalized, and only the nets on those cells are routed again.
-set repaired [expr {$setup < 0 || $hold < 0}]
-if {$repaired} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing_helper
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# Flavour swap
+# Moves each cell that drives a point of the paths one flavour along the order given (RVT, LVT, SLVT
+# from slow to fast), and returns the number of cells swapped. The cells are gathered first, because
+# a swap ends the life of the path objects. The clock tree is left alone: points before the
+# startpoint are the launching clock's.
+proc swap_paths {paths order {setup_floor ""}} {
+  set drivers {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set data 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $start} {
+        set data 1
       }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "ECO: [llength $changed] new or resized cells"
-
-  set nets {}
-  foreach inst $changed {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        dict set nets [$net getName] $net
+      if {$data && [sta::pin_direction $pin] eq "output"} {
+        dict set drivers [get_full_name $pin] $pin
       }
     }
   }
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
+  set swapped 0
+  dict for {name pin} $drivers {
+    set inst [$pin instance]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [get_property $inst ref_name] -> base flavour]} continue
+    set next [lsearch -exact $order $flavour]
+    if {$next < 0 || $next == [llength $order] - 1} continue
+    if {$setup_floor ne "" && [get_property $pin slack_max] < $setup_floor} continue
+    set cell $base[lindex $order [expr {$next + 1}]]
+    if {![llength [get_lib_cells -quiet */$cell]]} continue
+    replace_cell $inst $cell
+    incr swapped
   }
-  puts "ECO: [dict size $nets] nets routed again"
-
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+  return $swapped
 }
+
+# Setup
+set swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set count [swap_paths $paths {R L SL}]
+  incr swaps $count
+  if {!$count} break
+}
+puts "ECO: $swaps cells swapped to a faster flavour"
+
+# Hold
+# A cell goes slower only while its setup slack stays above 50 ps.
+set swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set count [swap_paths $paths {SL L R} 50]
+  incr swaps $count
+  if {!$count} break
+}
+puts "ECO: $swaps cells swapped to a slower flavour"
+
+# Timing after the swaps
+# From the paths, because report_worst_slack can keep a stale figure after replace_cell.
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+source $::env(PROJECT_DIR)/flow/common/vt_share.tcl
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Timing after the repair
-# The database is written first, because extraction drops the router's patches.
-if {$repaired} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_tns
-  report_worst_slack -max
-  report_worst_slack -min
-}

@@ -36,9 +36,15 @@ PREVIOUS_tag_bank_place = global-place
 TARGETS_tag_bank_place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 INPUTS_tag_bank_place = flow/tag_bank/config.mk flow/tag_bank/place.tcl
 
+# Setup reserve
+# From the clock tree on, setup is repaired to 50 ps, which the partition keeps for the kit update.
+# Placement repairs to 0, because its clocks are ideal and the SRAMs are clocked early only later.
+TAG_BANK_SETUP_RESERVE = SETUP_SLACK_MARGIN=50
+
 # tag_bank clock tree
 # The port budgets count from the tree's mean arrival, so the stock repair after the tree is skipped
 # and cts.tcl reads the SDC again before it repairs.
+ORFS_ARGS_tag_bank_cts = $(TAG_BANK_SETUP_RESERVE)
 RESULT_tag_bank_cts = build/tag_bank/results/4_cts.odb
 PREVIOUS_tag_bank_cts = place
 TARGETS_tag_bank_cts = do-4_1_cts do-4_cts
@@ -46,6 +52,7 @@ INPUTS_tag_bank_cts = flow/tag_bank/config.mk flow/tag_bank/clock.tcl flow/tag_b
 	constraints/tag_bank.sdc
 
 # tag_bank global route
+ORFS_ARGS_tag_bank_global-route = $(TAG_BANK_SETUP_RESERVE)
 RESULT_tag_bank_global-route = build/tag_bank/results/5_1_grt.odb
 PREVIOUS_tag_bank_global-route = cts
 TARGETS_tag_bank_global-route = do-5_1_grt
@@ -68,7 +75,8 @@ INPUTS_tag_bank_fill = flow/tag_bank/config.mk
 RESULT_tag_bank_eco = build/tag_bank/results/6_1_fill.odb
 PREVIOUS_tag_bank_eco = fill
 TARGETS_tag_bank_eco = do-eco
-INPUTS_tag_bank_eco = flow/tag_bank/config.mk flow/tag_bank/eco.tcl flow/common/orfs_targets.mk
+INPUTS_tag_bank_eco = flow/tag_bank/config.mk flow/tag_bank/eco.tcl flow/common/extract.tcl \
+	flow/common/orfs_targets.mk
 
 # tag_bank final database, extraction, netlist and GDS
 RESULT_tag_bank_final = build/tag_bank/results/6_final.gds
