@@ -36,3 +36,6 @@ run judges each corner on its own.
 .. image:: images/tag_bank_routed.png
    :width: 640
    :alt: routed partition
+
+The picture is of the routed partition of P6, which differs from P5 only by
+the scan output buffers and the setup reserve.
