@@ -26,11 +26,11 @@ allowed on critical paths only, took the worst path from -47.9 ps to 0 with
 94 threshold-voltage swaps and 4 upsizes, so no RTL change was needed for
 placement.
 
-=====  ===========  =========  =========  ==========  =====  ======
-Run    Stage        WNS (ps)   TNS (ps)   Start util  SLVT   Cells
-=====  ===========  =========  =========  ==========  =====  ======
-P0     global place -106       -10,369    46.5%       0%     15,326
-P1     place        +0.2       0          52.0%       0.6%   15,884
-=====  ===========  =========  =========  ==========  =====  ======
+=====  =============  =========  =========  ==========  =====  ======
+Run    Stage          WNS (ps)   TNS (ps)   Start util  SLVT   Cells
+=====  =============  =========  =========  ==========  =====  ======
+P0     global place   -106       -10,369    46.5%       0%     15,326
+P1     place          +0.2       0          52.0%       0.6%   15,884
+=====  =============  =========  =========  ==========  =====  ======
 
 Not checked here: hold (ideal clocks), routing.

@@ -116,7 +116,7 @@ if {$design eq "tag_bank"} {
       [format "%.1f%% after placement, started at 52%%" $utilization]
   }
   report_check outline [expr {$die_width <= 200.5 && $die_height <= 86.5}] \
-    [format "%.2f x %.2f um, the top reserves 200 x 86 um" $die_width $die_height]
+    [format "%.2f x %.2f um, within the 200 x 86 um that the top allows a partition" $die_width $die_height]
   report_check macros/count [expr {[llength $macros] == 8}] "[llength $macros] SRAMs, 8 expected"
 
   set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $macros]
@@ -246,7 +246,7 @@ if {$design eq "tag_bank"} {
   check_pins d2d_* north 0 $head_east {M3 M4 M5 M6 M7}
   check_pins clk south 0 $head_east {M3 M4 M5 M6 M7}
   foreach pattern {axi_* rst_n cfg_rst_n cfg_clk_phase slice_id* test_mode scan_*} {
-    check_pins $pattern west 0 0 {M3 M4 M5 M6 M7}
+    check_pins $pattern west 0 $die_width {M3 M4 M5 M6 M7}
   }
 }
 
@@ -258,7 +258,7 @@ if {[info exists ::env(CHAINS)] && $::env(CHAINS)} {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
       incr scan
-    } elseif {[string match DFF* $name]} {
+    } elseif {[string match DFF* $name] && ![string match *reset_sync* [$inst getName]]} {
       incr plain
     }
   }

@@ -1,0 +1,64 @@
+Own checks and the bad inputs they failed on
+============================================
+
+Every check that the project writes was run once on an input that it must
+reject. The bad inputs were made outside the repository, except the patch and
+the reports kept in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/common/flow_check.tcl``
+     - the partition's global placement before the supplies of inserted buffers were connected
+     - ``FAIL``: the supply pins of the buffers that placement inserted are on no supply net
+   * - ``scripts/check_floorplan.tcl``
+     - P0, the 200 x 86 um partition
+     - ``FAIL utilization: 48.7% after placement, started at 52%``
+   * - ``scripts/check_floorplan.tcl``
+     - a global placement saved under a legalized stage's name
+     - ``FAIL keepouts/cells: 107 cells within an SRAM's halo``
+   * - ``scripts/check_slvt.tcl``
+     - the placed partition with 30% of its cells moved to SLVT
+     - ``FAIL SLVT share 30.6% of 16176 cells, at most 25%``
+   * - ``scripts/xcheck_reset.sh``
+     - the RTL with the reset of ``mesh_ack_valid`` removed (patch in ``tests/cases``)
+     - ``FAIL``, 666 unknown or missing control values
+   * - ``scripts/scan_shift.sh``
+     - the partition netlist with two scan connections swapped
+     - ``FAIL``, 245 flops on no chain
+   * - ``scripts/scan_shift.sh``
+     - the partition netlist with one scan enable tied low
+     - ``FAIL``, 66 bits wrong
+   * - ``scripts/flat_timing.tcl``
+     - both levels before the clock tree, without parasitics
+     - ``FAIL`` on negative setup and hold slack
+   * - ``scripts/ir_sum.py``
+     - two reports whose drops add to 20.1 mV (``tests/cases``)
+     - ``FAIL ir_sum ... 20.10 mV (3.19% of 0.63 V)``
+   * - ``make model``
+     - five rules broken by hand (``model/README.rst``)
+     - each caught
+
+The flow check failed on a clean checkout's global placement and the SLVT
+check on a copy of the placed partition. The others were run on the same day
+on copies in the build folder.
+
+What the checks have passed on so far:
+
+=============================  ==============================================
+Check                          Passed on
+=============================  ==============================================
+flow check                     the partition's global placement in CI
+floorplan check                P6 final partition (14 checks), T4 placed top
+                               (17 checks)
+SLVT check                     P6 (1.6%), T4 (2.8%)
+four-state check               the RTL (666 cycles, no unknown control output)
+scan shift simulation          the placed partition (4 chains of 653 or 654
+                               flops)
+flat timing                    not yet: the top has no routed netlist
+summed IR drop                 not yet: the top has no IR report
+=============================  ==============================================
