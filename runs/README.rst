@@ -17,7 +17,7 @@ P1    tag_bank      place            +0.2    0         --        --       --    
 P3    tag_bank      clock tree       -152    -83,801   -51       --       --    --         ``p3-partition-clock-tree.rst``
 P4    tag_bank      global route     +0.5    0         +15.0     0        --    8,311      ``p3-partition-clock-tree.rst``
 P5    tag_bank      final            +14.9   0         +8.0      0        0     8,311      ``p5-partition-route.rst``
-P6    tag_bank      final            +55.8   0         +10.8     0        0     8,313      ``p6-partition-signoff.rst``
+P6    tag_bank      signed off       +55.8   0         +10.8     0        0     8,313      ``p6-partition-signoff.rst``
 T2    aphidel_hs    global place     --      --        --        --       --    --         ``t1-top-global-place.rst``
 T3    aphidel_hs    place            -358    -428,000  +0.5      --       --    9,298      ``t3-top-placement.rst``
 T4    aphidel_hs    place            -1.0    -5.1      +0.45     --       --    9,335      ``t3-top-placement.rst``

@@ -56,8 +56,18 @@ The whole sign-off run of P6 (``signoff run signoff/tag_bank.toml``):
     SIGNOFF FAIL tag_bank (not signed off): 27 passed; failed: record
 
 Every check but the record passed. The record needs ``runs/signoff.csv``,
-which a run with ``--record`` writes. The SRAM timing and power rest on the
-typical-only model, so those figures are estimates.
+which a run with ``--record`` writes. That run was made next, on the same
+database with the RTL of commit ``6323b33``, and signed the partition off:
+
+::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tag_bank: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+The SRAM timing and power rest on the typical-only model, so those figures
+are estimates. Static IR drop is 0.48% of the supply on VDD and 0.45% on VSS,
+against the partition's share of 1%. Power on the workload run is 51.5 mW.
 
 .. image:: images/tag_bank_routed.png
    :width: 640
