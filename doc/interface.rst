@@ -465,4 +465,7 @@ Modes
 In functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift both are
 1 and ``clk`` runs at 100 MHz. Each scan chain runs from ``scan_in[k]`` to
 ``scan_out[k]``, and every flop except the reset synchronisers is on a chain.
-Clock gates are open while ``scan_en`` is high.
+Clock gates are open while ``scan_en`` is high. ``scan_in`` is ignored and
+``scan_out`` carries no meaning while ``scan_en`` is low. Every flop then takes
+its functional input, so the chain wiring carries no data in functional mode
+and is timed only in scan shift.
