@@ -109,7 +109,7 @@ if {$sdc_mode ne "shift"} {
 }
 
 # Scan
-# Outside shift the chain ports are timed at the functional period with a nominal 100 ps outside,
+# Outside shift the chain ports get a nominal 100 ps outside at the functional period,
 # which is far tighter than shift at 100 MHz and so covers it in the flow.
 if {$sdc_mode ne "shift"} {
   set scan_inputs [get_ports {scan_in* scan_en test_mode}]
@@ -119,10 +119,30 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 }
 
+# Chains across the spine
+# Where a chain crosses the spine, from the head's last flop of the chain into a partition and from
+# the partition to scan_out, it takes about 2 ns at the far partitions. These paths carry data only
+# in shift: with scan_en held at 0 every scan flop selects D, so a partition's scan_in is never
+# captured, which sign-off's equivalence check with scan_en and test_mode held at 0 proves for the
+# whole layout, and scan_out carries no data while scan_en is low (interface specification, scan).
+# Func therefore cuts them, and shift times them at its 10 ns period. The flow, whose scan_en is free,
+# gives them that shift period and budget, so that repair neither chases them at 1 ns nor skips them.
+set chain_ends [concat [get_ports scan_out*] [get_pins u_bank*/scan_in*]]
+if {$sdc_mode eq "func"} {
+  set_false_path -to $chain_ends
+}
+if {$sdc_mode eq "flow"} {
+  set_output_delay {*}$core_clock -max 3000 [get_ports scan_out*]
+  set_multicycle_path 10 -setup -to $chain_ends
+  set_multicycle_path 9 -hold -to $chain_ends
+}
+
 # Scan enable in the flow
-# scan_en is held at 0 in func and changes only while the chains shift at 100 MHz, so the flow gives
-# its paths the shift period of 10 ns (ten clk or five cfg_clk periods) with the shift budget outside,
-# as sign-off times them in shift. Hold stays where it was without the multicycle.
+# scan_en is held at 0 in func and changes only while the chains shift at 100 MHz. Sign-off has no
+# exception here: func holds scan_en constant and shift times its paths at the 10 ns period. The flow,
+# which leaves scan_en free so that shift paths get hold repair, gives its paths that same period
+# (ten clk or five cfg_clk periods) and the shift budget outside, so that repair works on the timing
+# that sign-off checks. Hold stays where it was without the multicycle.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
   set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks clk]

@@ -69,8 +69,11 @@ export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Timing repair
+# The hold margin is smaller than the partition's. Most hold misses after the tree are scan SI pins
+# within 15 ps, and a 15 ps margin on 13,000 of them costs thousands of buffers that routing, which
+# only adds delay to the short paths, does not need.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # Clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl

@@ -1,3 +1,8 @@
+# Gate delay, spine trunk and head delay
+source $::env(LEVEL_DIR)/gate_delay.tcl
+source $::env(LEVEL_DIR)/spine_clock.tcl
+detailed_placement
+
 # Port budgets after the tree
 # The port delays count from the registers' mean clock arrival, which exists only now, so the SDC is
 # read again before the repair that the stock flow would have run on the old delays.
@@ -10,10 +15,12 @@ report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup and hold repair
-# Repair buffers join no group, so head.tcl sorts them into the head or onto the spine first.
-repair_timing_helper
-source $::env(LEVEL_DIR)/head.tcl
+# Setup and hold repair at the slow corner
+# This session loads the slow corner alone; hold_fast.tcl repairs the fast one after it.
+# Every scan flop's SI is a short path from its chain neighbour, so hold repair needs more buffers than
+# the stock limit of a fifth of the cells allows (RSZ-0060 after 11,868).
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose
