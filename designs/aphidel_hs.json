@@ -4,6 +4,7 @@
     "rtl/aphidel_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/tag_sram.sv",
     "rtl/secded_encode.sv",
     "rtl/secded_decode.sv",

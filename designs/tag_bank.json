@@ -28,6 +28,7 @@
     "files": [
       "rtl/aphidel_pkg.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_copy.sv",
       "rtl/hasher.sv",
       "rtl/mesh_ingress.sv",
       "rtl/mesh_egress.sv",

@@ -254,7 +254,7 @@ The slice has a receive buffer of eight flits and gives the controller eight
 credits after a core reset. Every flit uses one credit, and the slice returns
 the credit when the flit has been consumed: a ``DATA`` flit when its beat
 leaves the buffer for the ``mesh_rsp`` output register, an acknowledge within
-two cycles of its arrival. At most one credit is returned per cycle, so
+three cycles of its arrival. At most one credit is returned per cycle, so
 owed credits are returned one a cycle, in no set order, with no idle cycle
 while any is owed. An acknowledge's credit can therefore come a few cycles
 late while beats are leaving. The controller may send a flit only while it
@@ -371,7 +371,7 @@ the command that replaces the sector.
 Latency without contention: a command is on ``d2d_tx`` 8 cycles after the
 cycle in which its request was accepted (limit 10), as long as a write's two
 beats are accepted within 5 cycles of the request. The first data beat is
-valid on ``mesh_rsp`` 2 cycles after its ``DATA`` flit is on ``d2d_rx``
+valid on ``mesh_rsp`` 3 cycles after its ``DATA`` flit is on ``d2d_rx``
 (limit 5), while ``mesh_rsp_ready`` is high.
 
 Throughput: the slice accepts one request per cycle while requests to one

@@ -374,10 +374,11 @@ Data returns in a shorter pipeline.
 =====  =======  ==================================================================
 Cycle  Where    Work
 =====  =======  ==================================================================
-0      port     ``DATA`` flit on ``d2d_rx``, registered into the receive buffer
-1      top      buffer head, table read of the mesh id by ``rsp_entry``,
+0      port     ``DATA`` flit on ``d2d_rx``, registered at the input
+1      top      flit decoded and written into the receive buffer
+2      top      buffer head, table read of the mesh id by ``rsp_entry``,
                 ``mesh_rsp`` register loaded
-2      port     beat valid on ``mesh_rsp``
+3      port     beat valid on ``mesh_rsp``
 =====  =======  ==================================================================
 
 Partition ports
@@ -611,8 +612,10 @@ Latency
 
 Without contention a command is on ``d2d_tx`` in cycle 8, against the
 specification's limit of 10 cycles. The response path puts the first beat on
-``mesh_rsp`` 2 cycles after its ``DATA`` flit is on ``d2d_rx``, against a
-limit of 5. The two spare forward cycles are what the timing fallbacks in
+``mesh_rsp`` 3 cycles after its ``DATA`` flit is on ``d2d_rx``, against a
+limit of 5. The input register of ``d2d_rx`` costs one of them: the link's
+inputs settle 500 ps into the cycle, and their decode in front of the receive
+buffer's clock gates did not fit in the rest. The two spare forward cycles are what the timing fallbacks in
 `Budgets`_ may use. A capture register after the SRAMs in cycle 4 would make
 the forward latency 9, and a register at the middle of the spine in both
 directions would make it 10. Only one of the two can be taken.

@@ -249,7 +249,7 @@ module aphidel_hs
   logic [1:0]                    inject_mode;
   logic                          inject_taken;
 
-  // Core reset. The banks get their own copy, so the spine carries a flop output.
+  // Core reset
   reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -259,7 +259,18 @@ module aphidel_hs
 
   always_ff @(posedge clk) begin
     rst <= !core_rst_n;
-    bank_reset <= {8{!core_rst_n}};
+  end
+
+  // Bank resets
+  // Each bank gets its own copy, so that every spine reset net is a flop output with one load.
+  // Synthesis merges equal registers, and as plain registers all nine copies became one flop whose
+  // tree through the head reached the far banks 220 ps late, so the bank copies are library flops.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank_reset
+    reset_copy u_reset_copy (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .rst(bank_reset[bank])
+    );
   end
 
   // Sweep, flush and ready

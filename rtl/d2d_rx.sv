@@ -1,7 +1,7 @@
 // D2D receive: response buffer, acknowledges and receive credits
 //
-// DATA flits are written into an eight-entry buffer at the end of their arrival
-// cycle and leave from its head when mesh_egress pops them. WB_ACK flits become a
+// Every flit is registered as it arrives. DATA flits are then written into an
+// eight-entry buffer and leave from its head when mesh_egress pops them. WB_ACK flits become a
 // registered pulse, and FLUSH_ACK flits mark their die until all eight have
 // answered. The eight credits are handed out once the sweep is done, and each
 // flit's credit goes back when it is popped or, for any other flit, in the next
@@ -40,9 +40,18 @@ module d2d_rx
     logic [BEAT_WIDTH-1:0]  data;
   } buffer_entry_t;
 
+  // Input register
+  // The link's inputs settle 500 ps into the cycle, which leaves too little time for the decode
+  // in front of the buffer's clock gates, so each flit is registered first.
+  logic     flit_valid;
   rx_flit_t flit;
 
-  assign flit = d2d_rx_flit;
+  always_ff @(posedge clk) begin
+    flit_valid <= !rst && d2d_rx_valid;
+    if (d2d_rx_valid) begin
+      flit <= d2d_rx_flit;
+    end
+  end
 
   // Flit decode
   logic keep_data;
@@ -50,10 +59,10 @@ module d2d_rx
   logic flush_ack;
   logic consumed_now;
 
-  assign keep_data = d2d_rx_valid && flit.kind == RSP_DATA && flush_done;
-  assign keep_writeback_ack = d2d_rx_valid && flit.kind == RSP_WB_ACK && flush_done;
-  assign flush_ack = d2d_rx_valid && flit.kind == RSP_FLUSH_ACK;
-  assign consumed_now = d2d_rx_valid && !keep_data;
+  assign keep_data = flit_valid && flit.kind == RSP_DATA && flush_done;
+  assign keep_writeback_ack = flit_valid && flit.kind == RSP_WB_ACK && flush_done;
+  assign flush_ack = flit_valid && flit.kind == RSP_FLUSH_ACK;
+  assign consumed_now = flit_valid && !keep_data;
 
   // Receive buffer
   //

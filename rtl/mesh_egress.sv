@@ -80,17 +80,26 @@ module mesh_egress
     end
   end
 
-  logic payload_clock;
+  // Payload register
+  // mesh_rsp_ready settles 400 ps into the cycle and reaches the payload's clock gate enable. A
+  // gate ahead of all 256 flops would sit a deep subtree earlier than them, so each 32-bit slice
+  // has a gate of its own.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_payload
+    logic        payload_clock;
+    logic [31:0] payload;
 
-  clock_gate u_payload_clock_gate (
-    .clk(clk),
-    .enable(response_load || rst),
-    .test_enable(scan_en),
-    .gated_clk(payload_clock)
-  );
+    clock_gate u_payload_clock_gate (
+      .clk(clk),
+      .enable(response_load || rst),
+      .test_enable(scan_en),
+      .gated_clk(payload_clock)
+    );
 
-  always_ff @(posedge payload_clock) begin
-    mesh_rsp_data <= rst ? '0 : data_payload;
+    always_ff @(posedge payload_clock) begin
+      payload <= rst ? '0 : data_payload[slice*32 +: 32];
+    end
+
+    assign mesh_rsp_data[slice*32 +: 32] = payload;
   end
 
   always_ff @(posedge clk) begin

@@ -1559,7 +1559,7 @@ module aphidel_hs_tb;
                      response.data};
       rx_credits--;
       if (response.kind == RSP_WB_ACK || response.kind == RSP_FLUSH_ACK) begin
-        rx_ack_deadlines.push_back(cycle + 2);
+        rx_ack_deadlines.push_back(cycle + 3);
       end
       deliver_response(response);
     end
