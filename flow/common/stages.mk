@@ -25,13 +25,14 @@ FLOW_VERSIONS = $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/n
 # $(call orfs_stage,LEVEL,STAGE) needs, for LEVEL_STAGE: RESULT_ (the file it makes last),
 # TARGETS_ (ORFS targets), INPUTS_ (files it reads), and optionally PREVIOUS_ (the stage
 # before it) and ORFS_ARGS_ (settings of this stage alone). The stamp holds a sha256 of
-# every input, of the previous stage's stamp, and of the settings.
+# every input, of the previous stage's result, and of the settings, so that a stage whose
+# result comes out the same stops the rerun there.
 define orfs_stage
 build/$(1)/stamps/$(2).sha256: $$(if $$(PREVIOUS_$(1)_$(2)),$$(RESULT_$(1)_$$(PREVIOUS_$(1)_$(2)))) FORCE
 	@mkdir -p $$(@D)
 	@sh flow/common/digest.sh $$@ \
 		"$$(FLOW_VERSIONS) $$(ORFS_ARGS_$(1)) $$(ORFS_ARGS_$(1)_$(2))" \
-		$$(if $$(PREVIOUS_$(1)_$(2)),build/$(1)/stamps/$$(PREVIOUS_$(1)_$(2)).sha256) \
+		$$(if $$(PREVIOUS_$(1)_$(2)),$$(RESULT_$(1)_$$(PREVIOUS_$(1)_$(2)))) \
 		$$(INPUTS_$(1)_$(2))
 
 $$(RESULT_$(1)_$(2)): build/$(1)/stamps/$(2).sha256
