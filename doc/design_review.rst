@@ -207,11 +207,17 @@ model run by ``make model``, or a project check.
        register has drained before the next lookup of its set. A fault in the
        bypass word is invisible at the ports, and the mux serves no case.
      - low
-     - Still open. The bypass guards the case in which the mirror's rule and
-       the window change apart. It is to be proved unreachable and removed,
-       or kept with a reason, before RTL freeze.
-     - testbench probe of the bypass select (rises only in reset); mutant
-       survivor in the bypass word
+     - Proved unreachable and kept. After a lookup loads the pending-write
+       register in cycle t, the mirror never lets the bank read in all of
+       t+1 to t+3, so the word has drained by t+3, and the window puts the
+       next lookup of that set in cycle 4 no earlier than t+6. The pipeline
+       model checks that the bypass is never selected for a lookup; it holds,
+       and fails once the window is cut to three or four cycles. The mux
+       stays as a guard should the window or the mirror change, since taking
+       it out would rebuild and sign off the partition again for no change at
+       the ports. Mutants in the bypass word stay undetectable.
+     - ``model/pipeline.m`` (invariant and two window runs that must fail);
+       testbench probe of the bypass select (rises only in reset)
    * - 22
      - Found by the message model. Two core resets leave two ``FLUSH_ACK``
        flits queued at each die. The slice counts the older pair, becomes

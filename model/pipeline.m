@@ -11,6 +11,8 @@ const
   SLOT_COUNT: 2;
   COMMAND_CREDITS: 2;
   TX_CREDITS: 2;
+  -- last lookup cycle that the same-set window holds a request against
+  WINDOW_END: 7;
 
 type
   way_t: 0..WAY_COUNT - 1;
@@ -209,7 +211,7 @@ end;
 
 function window_match(r: request_t): boolean;
 begin
-  return exists k: stage_t do pipe[k].valid & pipe[k].request.set = r.set end;
+  return exists k: stage_t do k <= WINDOW_END & pipe[k].valid & pipe[k].request.set = r.set end;
 end;
 
 function set_full(r: request_t): boolean;
@@ -503,13 +505,19 @@ begin
   free_entry(e);
 end;
 
--- Cycle 4: read data and pending-write bypass
-procedure bypass(var lookup: lookup_t);
+-- Cycle 4: read data and pending-write bypass (read_bypass of the bank)
+function bypass_selected(lookup: lookup_t): boolean;
 begin
   if lookup.valid & pending_valid then
-    if pending_set = lookup.request.set then
-      lookup.words[pending_way] := pending_word;
-    end;
+    return pending_set = lookup.request.set;
+  end;
+  return false;
+end;
+
+procedure bypass(var lookup: lookup_t);
+begin
+  if bypass_selected(lookup) then
+    lookup.words[pending_way] := pending_word;
   end;
 end;
 
@@ -968,6 +976,9 @@ invariant "ownership: a sector is in at most one way of its set"
 
 invariant "ownership and data: a quiet slice's lines are in their frames"
   slice_quiet() -> forall s: set_t do forall w: way_t do in_frame_at(s, w) end end;
+
+invariant "pending-write bypass is never selected for a lookup"
+  !bypass_selected(pipe[4]);
 
 -- Deadlock is a state in which no rule changes anything, which the checker reports
 -- by itself. A liveness property to the quiet slice is left out, because its proof
