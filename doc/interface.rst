@@ -454,8 +454,9 @@ AXI transfer after the release.
 ``cfg_rst_n`` alone resets only the AXI4-Lite interface. While it is asserted
 the AXI ready and valid outputs are low. A transfer in progress is abandoned
 without a response. Traffic on the mesh and d2d ports goes on, and the
-core-domain registers keep their values. The first AXI transfer after the
-release is served normally.
+core-domain registers keep their values. ``axi_awready`` and ``axi_arready``
+rise with the fourth rising edge of ``cfg_clk`` after the release and stay
+high until the first transfer, which is served normally.
 
 The slice drives no output to an unknown value after either reset.
 

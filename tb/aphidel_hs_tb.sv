@@ -253,6 +253,11 @@ module aphidel_hs_tb;
   bit flush_executed [8];
   bit cfg_in_reset = 1'b1;
   longint cfg_reset_cycle = 0;
+  bit cfg_edge_next = 1'b0;
+  int cfg_release_edges = 0;
+  bit cfg_release_watch = 1'b0;
+  bit cfg_release_rose = 1'b0;
+  int cfg_releases_checked = 0;
 
   // Mesh agent
   mesh_request pending_requests [$];
@@ -1391,6 +1396,31 @@ module aphidel_hs_tb;
     end
   endfunction
 
+  // AXI ready after a release of cfg_rst_n alone
+  function automatic void check_cfg_release();
+    bit expected;
+    if (!cfg_release_watch) begin
+      return;
+    end
+    if (!cfg_rst_n || !rst_n) begin
+      cfg_release_watch = 1'b0;
+      return;
+    end
+    expected = cfg_release_edges >= 4;
+    if (axi_awready != expected || axi_arready != expected) begin
+      fail($sformatf("%s %b and %s %b after cfg_clk edge %0d since the cfg_rst_n release, %s",
+                     "axi_awready", axi_awready, "axi_arready", axi_arready, cfg_release_edges,
+                     "but both must rise with the fourth edge and stay high until the first transfer"));
+    end
+    if (expected && !cfg_release_rose) begin
+      cfg_release_rose = 1'b1;
+      cfg_releases_checked++;
+      if (trace) begin
+        $display("[%0d] AXI ready rose with cfg_clk edge 4 after the cfg_rst_n release", cycle);
+      end
+    end
+  endfunction
+
   function automatic void track_ready();
     if (!core_in_reset || !rst_n || release_cycle < 0) begin
       return;
@@ -1582,6 +1612,7 @@ module aphidel_hs_tb;
     bit r_fire;
     bit edge_next;
     edge_next = cfg_clk_phase;
+    cfg_edge_next = edge_next;
     cfg_clk_phase = ~cfg_clk_phase;
     if (!edge_next) begin
       return;
@@ -1682,7 +1713,23 @@ module aphidel_hs_tb;
       axi_read_active = 1'b0;
       axi_read_finished = 1'b1;
     end
+
+    // The ready signals may fall after the first transfer
+    if (aw_fire || w_fire || ar_fire) begin
+      cfg_release_watch = 1'b0;
+    end
   endfunction
+
+  // cfg_clk edges since the last release of cfg_rst_n
+  always @(posedge cfg_rst_n) begin
+    cfg_release_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (cfg_edge_next && cfg_rst_n) begin
+      cfg_release_edges++;
+    end
+  end
 
   // Every agent works on the falling edge, where the outputs are settled. The inputs
   // driven here are sampled at the next rising edge, so each handshake is booked in
@@ -1703,8 +1750,11 @@ module aphidel_hs_tb;
       cfg_reset_cycle = cycle;
     end else if (cfg_rst_n && cfg_in_reset) begin
       cfg_in_reset = 1'b0;
+      cfg_release_watch = rst_n && !core_in_reset;
+      cfg_release_rose = 1'b0;
     end
     check_reset_outputs();
+    check_cfg_release();
     track_ready();
 
     drive_d2d();
@@ -1783,6 +1833,13 @@ module aphidel_hs_tb;
     while (!slice_ready) begin
       @(posedge clk);
     end
+  endtask
+
+  // Returns at a rising edge of clk that is also a rising edge of cfg_clk
+  task automatic wait_cfg_edge();
+    do begin
+      @(posedge clk);
+    end while (!cfg_edge_next);
   endtask
 
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF,
@@ -2363,6 +2420,8 @@ module aphidel_hs_tb;
   // Configuration reset in mid-traffic
   task automatic run_reset_cfg();
     int accepted_before;
+    int checked_before;
+    real release_offsets [9] = '{0.1, 0.25, 0.45, 0.55, 0.8, 1.1, 1.3, 1.6, 1.9};
     slice_id = 3'd6;
     set_round_trip(32, 32);
     power_on();
@@ -2427,6 +2486,36 @@ module aphidel_hs_tb;
     expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT after an abandoned write");
     expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after cfg_rst_n");
     background_on = 1'b0;
+
+    // Releases at every phase of cfg_clk
+    // The offsets are in clk periods from a rising edge of cfg_clk, so those below 0.5 fall while it is high.
+    foreach (release_offsets[k]) begin
+      wait_cfg_edge();
+      skew(0.3);
+      cfg_rst_n = 1'b0;
+      step(12);
+      wait_cfg_edge();
+      skew(release_offsets[k]);
+      cfg_rst_n = 1'b1;
+      checked_before = cfg_releases_checked;
+      if (k % 3 == 0) begin
+        expect_register(REG_ID, 32'hFFFF_FFFF, 32'h4148_5301, "ID read at once after cfg_rst_n");
+      end else begin
+        while (cfg_release_edges < 8) begin
+          @(posedge clk);
+        end
+        if (k % 3 == 1) begin
+          expect_register(REG_STATUS, 32'h3, 32'h3, "STATUS after cfg_rst_n");
+        end else begin
+          axi_write(REG_DECODE_ERRORS, 32'h0, 4'hF);
+        end
+      end
+      if (cfg_releases_checked != checked_before + 1) begin
+        fail($sformatf("AXI ready not checked after the cfg_rst_n release %0.2f periods after a cfg_clk edge",
+                       release_offsets[k]));
+      end
+    end
+    expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd3, "DECODE_ERRORS after the releases");
   endtask
 
   // Requests that meet on a line, sector, set or bank
