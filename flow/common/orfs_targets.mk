@@ -51,7 +51,7 @@ do-hold-fast:
 	CORNERS=fast HOLD_FAST_STAGE=$(HOLD_FAST_STAGE) $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_FAST_TCL) \
 		> $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log; exit 1; }
-	grep -A1 'worst_slack' $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log | tail -2
+	grep 'worst slack' $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log | tail -1
 
 # Placement report
 REPORT_STAGE ?= 3_place
