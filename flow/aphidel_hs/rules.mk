@@ -47,22 +47,18 @@ INPUTS_aphidel_hs_place = flow/aphidel_hs/config.mk flow/aphidel_hs/head.tcl flo
 
 # aphidel_hs clock tree
 # The port budgets count from the tree's mean arrival, so the stock repair after the tree is skipped
-# and cts.tcl reads the SDC again before it repairs. From the tree on, every session loads one corner,
-# as sign-off does: the tree and its setup repair the slow one, then hold_fast.tcl the fast one.
+# and cts.tcl reads the SDC again before it repairs.
 RESULT_aphidel_hs_cts = build/aphidel_hs/results/4_cts.odb
 PREVIOUS_aphidel_hs_cts = place
-TARGETS_aphidel_hs_cts = do-4_1_cts do-4_cts do-hold-fast
-ORFS_ARGS_aphidel_hs_cts = CORNERS=slow HOLD_FAST_TCL=$(CURDIR)/flow/aphidel_hs/hold_fast.tcl
+TARGETS_aphidel_hs_cts = do-4_1_cts do-4_cts
 INPUTS_aphidel_hs_cts = flow/aphidel_hs/config.mk flow/aphidel_hs/clock.tcl flow/aphidel_hs/cts.tcl \
 	flow/aphidel_hs/gate_delay.tcl flow/aphidel_hs/spine_clock.tcl flow/aphidel_hs/gate_hold.tcl \
-	flow/aphidel_hs/hold_fast.tcl \
-	flow/common/orfs_targets.mk constraints/aphidel_hs.sdc
+	constraints/aphidel_hs.sdc
 
 # aphidel_hs global route
 RESULT_aphidel_hs_global-route = build/aphidel_hs/results/5_1_grt.odb
 PREVIOUS_aphidel_hs_global-route = cts
 TARGETS_aphidel_hs_global-route = do-5_1_grt
-ORFS_ARGS_aphidel_hs_global-route = CORNERS=slow
 INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk
 
 # aphidel_hs detailed route and filler cells

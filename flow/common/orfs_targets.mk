@@ -40,19 +40,6 @@ do-eco:
 	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_1_eco.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_eco.log; exit 1; }
 	tail -12 $(LOG_DIR)/6_1_eco.log
 
-# Hold repair at the fast corner
-# A level's HOLD_FAST_TCL repairs hold on HOLD_FAST_STAGE.odb in a session with the fast corner alone
-# and writes it back, for a flow whose other sessions load the slow corner alone.
-HOLD_FAST_STAGE ?= 4_cts
-
-.PHONY: do-hold-fast
-do-hold-fast:
-	mkdir -p $(LOG_DIR)
-	CORNERS=fast HOLD_FAST_STAGE=$(HOLD_FAST_STAGE) $(TIME_CMD) $(OPENROAD_CMD) -no_splash $(HOLD_FAST_TCL) \
-		> $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log; exit 1; }
-	grep 'worst slack' $(LOG_DIR)/$(HOLD_FAST_STAGE)_hold_fast.log | tail -1
-
 # Placement report
 REPORT_STAGE ?= 3_place
 
