@@ -23,6 +23,15 @@ if {$sdc_mode ne "shift"} {
   set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 }
 
+# cfg_clk hold in the flow after the tree
+# With both corners loaded, OpenSTA gives cfg_clk the slow corner's source latency at the fast corner
+# too, about 350 ps late, and hold repair then spends its iterations on misses into cfg_clk registers
+# that are not there (-323 ps on scan inputs, 8,945 endpoints, run T7). The flow leaves hold into
+# cfg_clk to sign-off, which times each corner alone, and to the repair on the routed database.
+if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_false_path -hold -to [get_clocks cfg_clk]
+}
+
 # Test mode
 # Functional mode holds the scan controls at 0 and shift at 1. The flow leaves them free so that
 # shift paths get hold repair along with the functional ones.

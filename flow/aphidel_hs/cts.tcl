@@ -17,11 +17,9 @@ report_worst_slack -min
 
 # Setup and hold repair
 # Every scan flop's SI is a short path from its chain neighbour, so hold repair needs more buffers than
-# the stock limit of a fifth of the cells allows (RSZ-0060 after 11,868). With both corners loaded,
-# OpenSTA gives cfg_clk the slow corner's source latency at the fast one too, about 350 ps late, so
-# repair also pads paths into cfg_clk registers against hold misses that are not there. It pads only
-# as far as their setup slack allows. A session with the fast corner alone, which would see them
-# right, has no setup check and broke setup on the input ports by 270 ps (run T7).
+# the stock limit of a fifth of the cells allows (RSZ-0060 after 11,868). Both corners are loaded,
+# since a session with the fast corner alone has no setup check and broke setup on the input ports
+# by 270 ps (run T7); the SDC therefore leaves hold into cfg_clk out of the flow.
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40
 source $::env(LEVEL_DIR)/gate_hold.tcl
