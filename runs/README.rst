@@ -22,11 +22,16 @@ T2    aphidel_hs    global place     --      --        --        --       --    
 T3    aphidel_hs    place            -358    -428,000  +0.5      --       --    9,298      ``t3-top-placement.rst``
 T4    aphidel_hs    place            -1.0    -5.1      +0.45     --       --    9,335      ``t3-top-placement.rst``
 T5    aphidel_hs    clock tree trial -686    --        -973      --       --    --         ``t5-top-clock-tree-trials.rst``
+T6    aphidel_hs    clock tree trial -304    --        -109      --       --    9,198      ``t6-top-clock-tree.rst``
+T7    aphidel_hs    global route     +0.08   0         -23.0     0        --    9,383      ``t7-top-route.rst``
 ===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
 P1 to P4 with that of ``330d08b``, P5 with that of ``024e861``, P6 with that
 of ``64366b1``, T2 with that of ``628b193``, and T3 and T4 with that of
-``14e3eb6``. T5 used trial changes that were not committed. Hold in P0 and P1
+``14e3eb6``. T5 used trial changes that were not committed. T6 was placed
+with the flow of ``932f0cf`` on the RTL of ``9fa4bca`` and its tree figures
+are before repair; T7 used the RTL of ``157d6ed`` and the flow of
+``6460329``. Hold in P0 and P1
 is with ideal clocks and is not listed. The T5 figures are before repair and
 include the false ``cfg_clk`` hold miss that its record explains.

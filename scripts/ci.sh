@@ -33,9 +33,9 @@ run_step() {
 
 # Source checks
 source_checks() {
-  run_step signoff_aphidel_hs signoff run signoff/aphidel_hs.toml --only lock,design,bench,mutants \
+  run_step signoff_aphidel_hs signoff run signoff/aphidel_hs.toml --only lock,design,bench,mutants,coverage \
     --out "$out/signoff_aphidel_hs"
-  run_step signoff_tag_bank signoff run signoff/tag_bank.toml --only lock,design,bench,mutants \
+  run_step signoff_tag_bank signoff run signoff/tag_bank.toml --only lock,design,bench,mutants,coverage \
     --out "$out/signoff_tag_bank"
 }
 
