@@ -11,7 +11,6 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 export TMPDIR=/tmp
-threads=${CI_THREADS:-8}
 
 passed=()
 failed=()
@@ -43,8 +42,8 @@ source_checks() {
 # The partition goes through global placement and the flow check; the top is synthesized with the
 # partitions as black boxes.
 flow_checks() {
-  run_step flow_tag_bank make ci-flow NUM_CORES="$threads"
-  run_step synth_aphidel_hs make aphidel_hs-netlist NUM_CORES=4
+  run_step flow_tag_bank make ci-flow
+  run_step synth_aphidel_hs make aphidel_hs-netlist
 }
 
 source_checks > "$out/source_checks.txt" 2>&1 &

@@ -10,7 +10,6 @@ cd "$(dirname "$0")/.."
 out=build/signoff_own
 mkdir -p "$out"
 export TMPDIR=/tmp
-threads=${SIGNOFF_THREADS:-8}
 
 passed=()
 failed=()
@@ -30,8 +29,8 @@ run_step() {
 }
 
 # Layout
-run_step build_tag_bank make tag_bank-final tag_bank-abstract NUM_CORES="$threads"
-run_step build_aphidel_hs make aphidel_hs-final NUM_CORES="$threads"
+run_step build_tag_bank make tag_bank-final tag_bank-abstract
+run_step build_aphidel_hs make aphidel_hs-final
 
 # Sign-off command, each level whole
 run_step signoff_tag_bank signoff run signoff/tag_bank.toml

@@ -3,6 +3,7 @@
 # mapping and left to timing repair. The top runs on eight threads, pinned so that runs repeat.
 APHIDEL_HS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 ORFS_ARGS_aphidel_hs = DONT_USE_CELLS='$(APHIDEL_HS_DONT_USE)' NUM_CORES=8
+THREADS_aphidel_hs = 8
 
 # aphidel_hs synthesis
 # The netlist comes from the RTL alone, tag_bank a black box with the ports of its source, so that

@@ -21,6 +21,11 @@ orfs = $(MAKE) --no-print-directory \
 # Part of every stamp, so that an update of the installed tools redoes the flow.
 FLOW_VERSIONS = $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 
+# Threads
+# Pinned for each stage, so that a run repeats exactly whatever NUM_CORES make is given:
+# THREADS_LEVEL_STAGE, else THREADS_LEVEL, else 4. The count is not part of the stamp.
+stage_threads = $(or $(THREADS_$(1)_$(2)),$(THREADS_$(1)),4)
+
 # One stage of a level
 # $(call orfs_stage,LEVEL,STAGE) needs, for LEVEL_STAGE: RESULT_ (the file it makes last),
 # TARGETS_ (ORFS targets), INPUTS_ (files it reads), and optionally PREVIOUS_ (the stage
@@ -36,7 +41,8 @@ build/$(1)/stamps/$(2).sha256: $$(if $$(PREVIOUS_$(1)_$(2)),$$(RESULT_$(1)_$$(PR
 		$$(INPUTS_$(1)_$(2))
 
 $$(RESULT_$(1)_$(2)): build/$(1)/stamps/$(2).sha256
-	$$(call orfs,$(1)) $$(ORFS_ARGS_$(1)_$(2)) $$(TARGETS_$(1)_$(2))
+	$$(call orfs,$(1)) $$(ORFS_ARGS_$(1)_$(2)) NUM_CORES=$$(call stage_threads,$(1),$(2)) \
+		$$(TARGETS_$(1)_$(2))
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $$(RESULT_$(1)_$(2))

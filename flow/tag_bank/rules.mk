@@ -92,6 +92,10 @@ TARGETS_tag_bank_abstract = do-abstract
 INPUTS_tag_bank_abstract = constraints/tag_bank.sdc flow/common/abstract.tcl \
 	flow/common/orfs_targets.mk
 
+# Threads: detailed routing and fill with 8, every other stage with 4 (as run P6 was made)
+THREADS_tag_bank_detail-route = 8
+THREADS_tag_bank_fill = 8
+
 $(foreach stage,synth floorplan global-place place cts global-route detail-route fill eco final abstract,\
 	$(eval $(call orfs_stage,tag_bank,$(stage))))
 
