@@ -1,8 +1,11 @@
-# Flat timing of the top with the eight partitions linked in, at the slow and fast corners
-# Usage: MODE=func|shift [PARASITICS=none] sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# Flat timing of the top with the eight partitions linked in, at one corner
+# Usage: MODE=func|shift CORNER=ss|ff [PARASITICS=none] sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# One corner a session: with both loaded, OpenSTA gives the generated cfg_clk the slow corner's latency
+# at the fast corner too, and hold into and out of it reads wrong.
 # PARASITICS=none times placed netlists with ideal clocks and no wires. Its figures are labelled and are
 # never sign-off figures.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
 set label [expr {$parasitics eq "none" ? " (no parasitics, ideal clocks)" : ""}]
 
@@ -14,7 +17,7 @@ proc input {name default} {
 }
 
 proc fail {text} {
-  puts "FAIL flat_timing $::mode$::label $text"
+  puts "FAIL flat_timing $::mode $::corner$::label $text"
   exit 1
 }
 
@@ -34,6 +37,9 @@ foreach file $needed {
     fail "missing $file"
   }
 }
+if {$corner ni {ss ff}} {
+  fail "unknown corner $corner"
+}
 file mkdir $out
 
 if {[catch {
@@ -41,16 +47,14 @@ if {[catch {
   # The flow's cell libraries in all three flavours. The SRAM has only a typical view, which the SDC
   # derates at both corners.
   set nldm /opt/orfs/flow/platforms/asap7/lib/NLDM
-  define_corners ss ff
-  foreach corner {ss ff} {
-    set tag [string toupper $corner]
-    foreach flavour {RVT LVT SLVT} {
-      foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-        read_liberty -corner $corner [glob $nldm/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${version}.lib*]
-      }
+  define_corners $corner
+  set tag [string toupper $corner]
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty -corner $corner [glob $nldm/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${version}.lib*]
     }
-    read_liberty -corner $corner $nldm/fakeram_256x64.lib
   }
+  read_liberty -corner $corner $nldm/fakeram_256x64.lib
 
   # Netlists
   read_verilog $partition_netlist
@@ -64,11 +68,9 @@ if {[catch {
   # Parasitics
   # One extraction serves both corners. Each partition copy takes the partition's own SPEF.
   if {$parasitics ne "none"} {
-    foreach corner {ss ff} {
-      read_spef -corner $corner $top_spef
-      for {set bank 0} {$bank < 8} {incr bank} {
-        read_spef -corner $corner -path u_bank$bank $partition_spef
-      }
+    read_spef -corner $corner $top_spef
+    for {set bank 0} {$bank < 8} {incr bank} {
+      read_spef -corner $corner -path u_bank$bank $partition_spef
     }
     set ::clock_tree_built 1
   }
@@ -78,23 +80,20 @@ if {[catch {
     set_propagated_clock [all_clocks]
   }
 
-  # Slack by corner
+  # Slack
   set negative 0
-  set figures {}
-  foreach corner {ss ff} {
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
-    puts [format "%-5s %-2s setup WNS %8.1f ps  TNS %10.1f ps  hold %7.1f ps%s" $mode $corner $setup $tns $hold $label]
-    lappend figures [format "%s setup %.1f hold %.1f" $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
-      incr negative
-    }
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
-      > $out/${mode}_${corner}_setup.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
-      > $out/${mode}_${corner}_hold.rpt
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $corner max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+  puts [format "%-5s %-2s setup WNS %8.1f ps  TNS %10.1f ps  hold %7.1f ps%s" $mode $corner $setup $tns $hold $label]
+  set figures [list [format "%s setup %.1f hold %.1f" $corner $setup $hold]]
+  if {$setup < 0 || $hold < 0} {
+    incr negative
   }
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    > $out/${mode}_${corner}_setup.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
+    > $out/${mode}_${corner}_hold.rpt
 } message]} {
   fail "could not run: $message"
 }

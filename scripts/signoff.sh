@@ -42,10 +42,12 @@ run_step scan_shift_tag_bank env SCAN_OUT=build/own/scan_tag_bank \
   scripts/scan_shift.sh tag_bank build/tag_bank/results/6_final.v
 run_step scan_shift_aphidel_hs env SCAN_OUT=build/own/scan_aphidel_hs \
   scripts/scan_shift.sh aphidel_hs build/aphidel_hs/results/6_final.v build/tag_bank/results/6_final.v
-run_step flat_timing_func env MODE=func FLAT_OUT=build/own/flat_func \
-  sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
-run_step flat_timing_shift env MODE=shift FLAT_OUT=build/own/flat_shift \
-  sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
+for mode in func shift; do
+  for corner in ss ff; do
+    run_step "flat_timing_${mode}_$corner" env MODE=$mode CORNER=$corner FLAT_OUT=build/own/flat_$mode \
+      sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
+  done
+done
 run_step ir_sum scripts/ir_sum.py build/signoff/tag_bank/report.json build/signoff/aphidel_hs/report.json
 for level in tag_bank aphidel_hs; do
   run_step "floorplan_$level" env DESIGN=$level ODB=build/$level/results/6_final.odb \
