@@ -70,13 +70,24 @@ PREVIOUS_aphidel_hs_detail-route = global-route
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 
+# aphidel_hs repair on the routed database
+# eco.tcl reads 5_route.odb with its extracted parasitics and writes 6_1_fill.odb in place of the
+# stock density fill, which ASAP7 does not use. The hold margin is the flow's.
+RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
+PREVIOUS_aphidel_hs_eco = detail-route
+TARGETS_aphidel_hs_eco = do-eco
+ORFS_ARGS_aphidel_hs_eco = ECO_TCL=$(CURDIR)/flow/aphidel_hs/eco.tcl ECO_HOLD_MARGIN=5
+INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/common/extract.tcl \
+	flow/common/vt_swap.tcl flow/common/vt_share.tcl flow/common/hold_fix.tcl \
+	flow/common/orfs_targets.mk
+
 # aphidel_hs final database, extraction, netlist and GDS
 RESULT_aphidel_hs_final = build/aphidel_hs/results/6_final.gds
-PREVIOUS_aphidel_hs_final = detail-route
-TARGETS_aphidel_hs_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+PREVIOUS_aphidel_hs_final = eco
+TARGETS_aphidel_hs_final = do-6_final.sdc do-6_report do-gds
 INPUTS_aphidel_hs_final = flow/aphidel_hs/config.mk flow/aphidel_hs/final.tcl
 
-$(foreach stage,netlist synth floorplan global-place place cts global-route detail-route final,\
+$(foreach stage,netlist synth floorplan global-place place cts global-route detail-route eco final,\
 	$(eval $(call orfs_stage,aphidel_hs,$(stage))))
 
 # aphidel_hs reports

@@ -15,40 +15,7 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Flavour swap
-# Moves each cell that drives a point of the paths one flavour along the order given (RVT, LVT, SLVT
-# from slow to fast), and returns the number of cells swapped. The cells are gathered first, because
-# a swap ends the life of the path objects. The clock tree is left alone: points before the
-# startpoint are the launching clock's.
-proc swap_paths {paths order {setup_floor ""}} {
-  set drivers {}
-  foreach path $paths {
-    set start [get_full_name [get_property $path startpoint]]
-    set data 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_full_name $pin] eq $start} {
-        set data 1
-      }
-      if {$data && [sta::pin_direction $pin] eq "output"} {
-        dict set drivers [get_full_name $pin] $pin
-      }
-    }
-  }
-  set swapped 0
-  dict for {name pin} $drivers {
-    set inst [$pin instance]
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [get_property $inst ref_name] -> base flavour]} continue
-    set next [lsearch -exact $order $flavour]
-    if {$next < 0 || $next == [llength $order] - 1} continue
-    if {$setup_floor ne "" && [get_property $pin slack_max] < $setup_floor} continue
-    set cell $base[lindex $order [expr {$next + 1}]]
-    if {![llength [get_lib_cells -quiet */$cell]]} continue
-    replace_cell $inst $cell
-    incr swapped
-  }
-  return $swapped
-}
+source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 
 # Setup
 set swaps 0
