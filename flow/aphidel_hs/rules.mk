@@ -71,15 +71,17 @@ TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_r
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 
 # aphidel_hs repair on the routed database
-# eco.tcl reads 5_route.odb with its extracted parasitics and writes 6_1_fill.odb in place of the
-# stock density fill, which ASAP7 does not use. The hold margin is the flow's.
+# Setup by Vt swaps with both corners, hold at each corner alone, then the touched nets routed
+# again (eco.tcl, eco_hold.tcl, eco_route.tcl). The hold margin is the flow's.
 RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
-ORFS_ARGS_aphidel_hs_eco = ECO_TCL=$(CURDIR)/flow/aphidel_hs/eco.tcl ECO_HOLD_MARGIN=5
-INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/common/extract.tcl \
-	flow/common/vt_swap.tcl flow/common/vt_share.tcl flow/common/hold_fix.tcl \
-	flow/common/orfs_targets.mk
+ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=5 ECO_TCL="$(CURDIR)/flow/aphidel_hs/eco.tcl \
+	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
+	$(CURDIR)/flow/aphidel_hs/eco_route.tcl"
+INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \
+	flow/aphidel_hs/eco_route.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
+	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk
 
 # aphidel_hs final database, extraction, netlist and GDS
 RESULT_aphidel_hs_final = build/aphidel_hs/results/6_final.gds

@@ -30,15 +30,20 @@ do-abstract:
 	ls -l $(ABSTRACT_DIR)
 
 # Repair on the routed database
-# A level's ECO_TCL reads 5_route.odb with the parasitics that extract.tcl wrote from it, and writes
-# 6_1_fill.odb and its SDC, which the final report reads.
+# ECO_TCL lists the sessions of a level's repair, each 'SCRIPT' or 'SCRIPT:CORNER', run in order
+# after extract.tcl has written the parasitics of 5_route.odb. A session with a corner finds it in
+# ECO_CORNER. The last session writes 6_1_fill.odb and its SDC, which the final report reads.
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(LOG_DIR)
 	EXTRACT_STAGE=5_route $(OPENROAD_CMD) -no_splash $(FLOW_SCRIPTS)/extract.tcl > $(LOG_DIR)/6_1_extract.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/6_1_extract.log; exit 1; }
-	$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_1_eco.log 2>&1 || { tail -20 $(LOG_DIR)/6_1_eco.log; exit 1; }
-	tail -12 $(LOG_DIR)/6_1_eco.log
+	for session in $(ECO_TCL); do \
+		script=$${session%%:*}; corner=$${session#$$script}; corner=$${corner#:}; \
+		log=$(LOG_DIR)/6_1_eco_$$(basename $$script .tcl)$${corner:+_$$corner}.log; \
+		ECO_CORNER=$$corner $(TIME_CMD) $(OPENROAD_CMD) -no_splash $$script > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		tail -12 $$log; \
+	done
 
 # Placement report
 REPORT_STAGE ?= 3_place

@@ -1,0 +1,75 @@
+# Repair on the routed database, hold at one corner
+# Each corner has a session of its own with the sign-off SDC of the functional mode, because with
+# both corners loaded OpenSTA gives cfg_clk the slow corner's latency at the fast one, and hold into
+# cfg_clk registers (scan inputs next to clk registers, -86 ps at SS after global routing in run
+# T8) would be misjudged. The slow session checks each pin's setup slack before a buffer goes in
+# and writes what is left for the fast session, which has no setup check of its own.
+set corner $::env(ECO_CORNER)
+read_db $::env(RESULTS_DIR)/6_1_eco.odb
+foreach lib $::env(${corner}_LIB_FILES) {
+  read_liberty $lib
+}
+read_spef $::env(OBJECTS_DIR)/5_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_func.sdc
+set_propagated_clock [all_clocks]
+puts "ECO: hold at $corner before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup room
+# A BUFx2 adds at most 30 ps at SS on these short nets; a pin keeps 40 ps of setup slack after its
+# last buffer.
+set setup_file $::env(RESULTS_DIR)/6_1_eco_setup_room.txt
+if {$corner eq "SLOW"} {
+  proc allow_buffer {name} {
+    set slack [get_property [get_pins $name] slack_max]
+    return [expr {$slack eq "INF" || $slack >= 40}]
+  }
+} else {
+  set room {}
+  set file [open $setup_file]
+  while {[gets $file line] >= 0} {
+    dict set room {*}$line
+  }
+  close $file
+  proc allow_buffer {name} {
+    global room added_here
+    set slack [expr {[dict exists $room $name] ? [dict get $room $name] : 300}]
+    set count [expr {[dict exists $added_here $name] ? [dict get $added_here $name] : 0}]
+    if {$slack - 30 * ($count + 1) < 40} {
+      return 0
+    }
+    dict incr added_here $name
+    return 1
+  }
+  set added_here {}
+}
+
+source $::env(PROJECT_DIR)/flow/common/hold_fix.tcl
+set added [fix_hold BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) 8 hold_eco_[string tolower $corner] allow_buffer]
+set total 0
+foreach count [dict values $added] {
+  incr total $count
+}
+puts "ECO: $total hold buffers at $corner on [dict size $added] pins"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -format end -group_path_count 5
+
+# Setup room for the fast session
+# Every register pin within 300 ps of a setup miss at SS, with its slack.
+if {$corner eq "SLOW"} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 300 -group_path_count 200000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set file [open $setup_file w]
+  foreach end $ends {
+    puts $file $end
+  }
+  close $file
+  puts "ECO: setup room of [llength $ends] pins written"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_eco.odb

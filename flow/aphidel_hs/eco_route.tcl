@@ -1,0 +1,57 @@
+# Repair on the routed database, routing
+# Legalizes the hold buffers, takes the wires off every net of a cell that was added, resized or
+# moved, and routes those nets again, incrementally.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set before {}
+set file [open $::env(RESULTS_DIR)/6_1_eco_places.txt]
+while {[gets $file line] >= 0} {
+  dict set before [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+
+remove_fillers
+global_route -start_incremental
+detailed_placement
+
+# Nets to route again
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] eq $place} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: $added cells added, [dict size $touched] nets to route again ($destroyed had wires)"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+source $::env(PROJECT_DIR)/flow/common/vt_share.tcl
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
