@@ -58,7 +58,10 @@ floorplan check                P6 final partition (14 checks), T4 placed top
 SLVT check                     P6 (1.6%), T4 (2.8%)
 four-state check               the RTL (666 cycles, no unknown control output)
 scan shift simulation          the placed partition (4 chains of 653 or 654
-                               flops)
+                               flops); the top's netlist after the clock tree
+                               of run T8, linked with the partition's final
+                               netlist (32 chains of 1,084 to 1,086 flops,
+                               34,730 scan flops, 2,102 bits checked)
 flat timing                    not yet: the top has no routed netlist
 summed IR drop                 not yet: the top has no IR report
 =============================  ==============================================
