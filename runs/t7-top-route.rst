@@ -57,7 +57,9 @@ still free:
 The reference register of the port budgets and ``beat_data`` are 107 ps
 apart at the fast corner and 66 ps the other way at the slow one, since one
 branch runs through a clock gate and the other through the tree builder's
-delay cells.
+delay cells. (These two figures came from a session with both corners loaded.
+Timed one corner a session in run T8, every port register lies within -20 to
++46 ps of the mean at both corners.)
 
 Global route
 ------------
