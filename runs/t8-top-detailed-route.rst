@@ -110,7 +110,11 @@ platform's adjustment of 0.25 on every layer, global routing sees ample room
 on M2 and M3 and leaves M5 and M6 almost empty, while the head's logic sits
 at a placement density of 0.65. The next run (T9) reserves 0.6 of M2, 0.5 of
 M3 and 0.35 of M4 in global routing, so that wire moves up. A lower placement
-density in the head is the second remedy, and needs placement again.
+density in the head is the second remedy, and needs placement again. As a
+trial outside the flow, the T7 floorplan was placed again at a density of
+0.5: the head's logic spread into more of its rows, and repair after
+detailed placement started from -491 ps (against -728 ps at 0.65) and ended
+at +0.03 ps (+0.4 ps at 0.65).
 
 Not run
 -------
