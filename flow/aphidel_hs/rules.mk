@@ -82,7 +82,7 @@ ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=5 ECO_TCL="$(CURDIR)/flow/aphidel_hs/
 	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
 	$(CURDIR)/flow/aphidel_hs/eco_route.tcl"
 INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \
-	flow/aphidel_hs/eco_route.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
+	flow/aphidel_hs/eco_route.tcl flow/common/eco_load.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
 	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk
 
 # aphidel_hs final database, extraction, netlist and GDS

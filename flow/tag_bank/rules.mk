@@ -75,8 +75,8 @@ INPUTS_tag_bank_fill = flow/tag_bank/config.mk
 RESULT_tag_bank_eco = build/tag_bank/results/6_1_fill.odb
 PREVIOUS_tag_bank_eco = fill
 TARGETS_tag_bank_eco = do-eco
-INPUTS_tag_bank_eco = flow/tag_bank/config.mk flow/tag_bank/eco.tcl flow/common/extract.tcl \
-	flow/common/vt_swap.tcl flow/common/vt_share.tcl \
+INPUTS_tag_bank_eco = flow/tag_bank/config.mk flow/tag_bank/eco.tcl flow/common/eco_load.tcl \
+	flow/common/extract.tcl flow/common/vt_swap.tcl flow/common/vt_share.tcl \
 	flow/common/orfs_targets.mk
 
 # tag_bank final database, extraction, netlist and GDS
