@@ -25,6 +25,7 @@ T5    aphidel_hs    clock tree trial -686    --        -973      --       --    
 T6    aphidel_hs    clock tree trial -304    --        -109      --       --    9,198      ``t6-top-clock-tree.rst``
 T7    aphidel_hs    global route     +0.08   0         -23.0     0        --    9,383      ``t7-top-route.rst``
 T8    aphidel_hs    detailed route   -38.1   -544      -85.8     0        32,591 --         ``t8-top-detailed-route.rst``
+T9    aphidel_hs    global route     -1,576  -47,521   -577      0        --    --         ``t9-top-layer-adjustment.rst``
 ===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
@@ -35,6 +36,8 @@ with the flow of ``932f0cf`` on the RTL of ``9fa4bca`` and its tree figures
 are before repair; T7 used the RTL of ``157d6ed`` and the flow of
 ``6460329``. T8 went on from T7's tree with the flow of ``94ce35a``; its timing
 is at global route, one corner a session, and its DRC count is the
-detailed router's after its first pass, when the run was stopped. Hold in P0 and P1
+detailed router's after its first pass, when the run was stopped. T9 used
+the flow of ``7640937``, and its figures are the flow's at global route with
+both corners loaded. Hold in P0 and P1
 is with ideal clocks and is not listed. The T5 figures are before repair and
 include the false ``cfg_clk`` hold miss that its record explains.

@@ -1,0 +1,49 @@
+Top T9 and T10: layer adjustment for detailed routing
+=====================================================
+
+T8's detailed route ended its first pass with 32,591 violations, nearly all
+on M2 and M3, which carried 69% of the wire, and was stopped. T9 ran global
+routing again from T7's tree (flow of ``7640937``) with 0.6 of M2, 0.5 of M3
+and 0.35 of M4 reserved over the whole die, in place of the platform's 0.25.
+
+Global route
+------------
+
+The wire moved up as intended, and global routing again had no overflow:
+
+=====  ==================  ==================
+Layer  T8 usage            T9 usage
+=====  ==================  ==================
+M2     354,542 (27.6%)     218,177 (34.5%)
+M3     447,690 (27.1%)     376,743 (34.3%)
+M4     184,731 (14.5%)     254,991 (25.0%)
+M5     70,295 (5.8%)       145,083 (11.9%)
+M6     25,788 (3.3%)       93,885 (11.9%)
+M7     3,907 (0.5%)        15,790 (2.0%)
+=====  ==================  ==================
+
+Setup repair after global routing reached +0.04 ps (144 buffers inserted, 49
+removed, 331 cells resized). Once the repaired nets were routed again,
+though, the flow read -1,576 ps of setup and -577 ps of hold. Timed at SS
+alone, the partitions' clock pins had moved from about 545 ps to 1,294 ps:
+
+::
+
+    Endpoint: u_bank4 (rising edge-triggered flip-flop clocked by clk)
+    1294.07 1294.07   clock network delay (propagated)
+            1302.07 ^ u_bank4/clk (tag_bank)
+            -529.92   slack (VIOLATED)
+
+The trunk's route was not traced. The likely cause is that legalizing
+after repair moved cells next to the spine's hand-placed trunk, the
+incremental routing then routed the touched trunk nets again, and with less
+of M2 to M4 left in the narrow spine channel they took a long detour. T8,
+with the same repair and the platform's adjustment, kept the partitions'
+clock where the tree put it. Detailed routing had started and was stopped.
+
+T10
+---
+
+T10 (flow of ``5839bfc``) keeps the adjustment over the head, where
+the dense logic is, and leaves the spine at the platform's 0.25. It was in
+global routing when this record was written.
