@@ -44,6 +44,23 @@ clock where the tree put it. Detailed routing had started and was stopped.
 T10
 ---
 
-T10 (flow of ``5839bfc``) keeps the adjustment over the head, where
-the dense logic is, and leaves the spine at the platform's 0.25. It was in
-global routing when this record was written.
+T10 (flow of ``5839bfc``) meant to keep the adjustment over the head, where
+the dense logic is, with ``set_global_routing_region_adjustment`` on the
+head's box (0 to 190.75 um), and to leave the spine at the platform's 0.25.
+The router's resource table showed that it did not: M2 lost 61% of its
+resources, against 28% in T8 and 64.5% in T9, although the head is a fifth
+of the die.
+
+==========  ==========  ==========  ==========
+Reduction   T8          T9          T10
+==========  ==========  ==========  ==========
+M2          28.0%       64.5%       61.1%
+M3          25.7%       50.7%       53.6%
+M4          25.8%       40.8%       49.7%
+==========  ==========  ==========  ==========
+
+T10 was stopped in global routing. Why the region adjustment acts nearly
+die-wide was not found. Ways on that keep the spine's trunk out of harm:
+the trunk's buffers and nets left untouched by legalizing and incremental
+routing, or the head's congestion eased by a lower placement density (the
+placement trial of T8 at 0.5 met timing).
