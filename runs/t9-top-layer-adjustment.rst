@@ -62,9 +62,9 @@ M4          25.8%       40.8%       49.7%
 T10 was stopped in global routing. A short check on T7's tree database,
 with only the M2 setting and the platform's 0.25 elsewhere, showed the same:
 over the head's box M2 lost 61.1% of its resources (28.0% without the
-setting), and over a box of 20 x 20 um in the die's corner 28.4%, that is
-about 7,400 resources for a box that holds about a quarter of one percent of
-the die. The region setting takes far more than its box, for a reason that
+setting), and over a box of 20 x 20 um in the die's corner 28.4%. The small
+box took about 7,300 resources, while it holds about 4,200 (0.24% of the
+die). The region setting takes far more than its box, for a reason that
 was not found, so it can't confine the reserve to the head. Ways on that keep the spine's trunk out of harm:
 the trunk's buffers and nets left untouched by legalizing and incremental
 routing, or the head's congestion eased by a lower placement density (the
