@@ -69,3 +69,7 @@ was not found, so it can't confine the reserve to the head. Ways on that keep th
 the trunk's buffers and nets left untouched by legalizing and incremental
 routing, or the head's congestion eased by a lower placement density (the
 placement trial of T8 at 0.5 met timing).
+
+The flow is back at T8's global routing (the platform's adjustment) until
+the trunk is protected or the head's density lowered, since T9's setting
+breaks the clock and T10's does not do what was meant.
