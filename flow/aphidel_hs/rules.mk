@@ -61,8 +61,10 @@ RESULT_aphidel_hs_global-route = build/aphidel_hs/results/5_1_grt.odb
 PREVIOUS_aphidel_hs_global-route = cts
 TARGETS_aphidel_hs_global-route = do-5_1_grt
 ORFS_ARGS_aphidel_hs_global-route = SKIP_INCREMENTAL_REPAIR=1 \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/aphidel_hs/global_route_pre.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/aphidel_hs/global_route.tcl
-INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/global_route.tcl
+INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/global_route_pre.tcl \
+	flow/aphidel_hs/global_route.tcl
 
 # aphidel_hs detailed route and filler cells
 RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
