@@ -4,15 +4,28 @@
 # cfg_clk registers (scan inputs next to clk registers, -86 ps at SS after global routing in run
 # T8) would be misjudged. The slow session checks each pin's setup slack before a buffer goes in
 # and writes what is left for the fast session, which has no setup check of its own.
+#
+# The same sessions run on the global-route database before detailed routing (ECO_HOLD_DB =
+# 5_1_hold.odb), with placement parasitics, so that detailed routing routes the buffers with the
+# rest; those on the routed database then mend what the extracted parasitics show.
 set corner $::env(ECO_CORNER)
-read_db $::env(RESULTS_DIR)/6_1_eco.odb
+set database [expr {[info exists ::env(ECO_HOLD_DB)] ? $::env(ECO_HOLD_DB) : "6_1_eco.odb"}]
+read_db $::env(RESULTS_DIR)/$database
 foreach lib $::env(${corner}_LIB_FILES) {
   read_liberty $lib
 }
-read_spef $::env(OBJECTS_DIR)/5_route.spef
+set routed [expr {$database eq "6_1_eco.odb"}]
+if {$routed} {
+  read_spef $::env(OBJECTS_DIR)/5_route.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_func.sdc
 set_propagated_clock [all_clocks]
+if {!$routed} {
+  estimate_parasitics -placement
+}
 puts "ECO: hold at $corner before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -20,7 +33,7 @@ report_worst_slack -min
 # Setup room
 # A BUFx2 adds at most 30 ps at SS on these short nets; a pin keeps 40 ps of setup slack after its
 # last buffer.
-set setup_file $::env(RESULTS_DIR)/6_1_eco_setup_room.txt
+set setup_file $::env(RESULTS_DIR)/[file rootname $database]_setup_room.txt
 if {$corner eq "SLOW"} {
   proc allow_buffer {name} {
     set slack [get_property [get_pins $name] slack_max]
@@ -47,7 +60,8 @@ if {$corner eq "SLOW"} {
 }
 
 source $::env(PROJECT_DIR)/flow/common/hold_fix.tcl
-set added [fix_hold BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) 8 hold_eco_[string tolower $corner] allow_buffer]
+set prefix [expr {$routed ? "hold_eco" : "hold_grt"}]_[string tolower $corner]
+set added [fix_hold BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) 8 $prefix allow_buffer]
 set total 0
 foreach count [dict values $added] {
   incr total $count
@@ -72,4 +86,4 @@ if {$corner eq "SLOW"} {
   puts "ECO: setup room of [llength $ends] pins written"
 }
 
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
+write_db $::env(RESULTS_DIR)/$database

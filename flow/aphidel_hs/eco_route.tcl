@@ -13,6 +13,29 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Nothing to route when the hold sessions added no cell and the setup session only swapped Vt
+# flavours, whose cells have the same footprint and pins.
+proc eco_unchanged {before} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      return 0
+    }
+    lassign [dict get $before $name] master x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      return 0
+    }
+  }
+  return 1
+}
+if {[eco_unchanged $before]} {
+  puts "ECO: no cell added or moved, the routing stands"
+  source $::env(PROJECT_DIR)/flow/common/vt_share.tcl
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 remove_fillers
 global_route -start_incremental
 detailed_placement

@@ -57,18 +57,35 @@ INPUTS_aphidel_hs_cts = flow/aphidel_hs/config.mk flow/aphidel_hs/clock.tcl flow
 	constraints/aphidel_hs.sdc
 
 # aphidel_hs global route
-RESULT_aphidel_hs_global-route = build/aphidel_hs/results/5_1_grt.odb
+# Its database is kept as 5_1_grt_repaired.odb, since the hold stage writes 5_1_grt.odb again.
+RESULT_aphidel_hs_global-route = build/aphidel_hs/results/5_1_grt_repaired.odb
 PREVIOUS_aphidel_hs_global-route = cts
-TARGETS_aphidel_hs_global-route = do-5_1_grt
+TARGETS_aphidel_hs_global-route = do-5_1_grt do-keep-grt
 ORFS_ARGS_aphidel_hs_global-route = SKIP_INCREMENTAL_REPAIR=1 \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/aphidel_hs/global_route_pre.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/aphidel_hs/global_route.tcl
 INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/global_route_pre.tcl \
 	flow/aphidel_hs/global_route.tcl
 
+# aphidel_hs hold before detailed routing
+# Hold buffers at SS and at FF, each corner in a session of its own with the sign-off SDC and
+# placement parasitics (eco_hold.tcl), then global routing again (hold_route.tcl), so that
+# detailed routing routes the buffers with everything else. On the routed database, incremental
+# detailed routing of five buffers in the partition took 20 minutes a pass on four threads and
+# came back with 112 violations after its first, so hold is mended ahead of it.
+RESULT_aphidel_hs_hold = build/aphidel_hs/results/5_1_grt.odb
+PREVIOUS_aphidel_hs_hold = global-route
+TARGETS_aphidel_hs_hold = do-hold
+ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
+	HOLD_TCL="$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
+	$(CURDIR)/flow/aphidel_hs/hold_route.tcl"
+INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
+	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/global_route_pre.tcl flow/common/orfs_sessions.mk \
+	constraints/aphidel_hs_func.sdc
+
 # aphidel_hs detailed route and filler cells
 RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
-PREVIOUS_aphidel_hs_detail-route = global-route
+PREVIOUS_aphidel_hs_detail-route = hold
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 
@@ -91,7 +108,7 @@ PREVIOUS_aphidel_hs_final = eco
 TARGETS_aphidel_hs_final = do-6_final.sdc do-6_report do-gds
 INPUTS_aphidel_hs_final = flow/aphidel_hs/config.mk flow/aphidel_hs/final.tcl
 
-$(foreach stage,netlist synth floorplan global-place place cts global-route detail-route eco final,\
+$(foreach stage,netlist synth floorplan global-place place cts global-route hold detail-route eco final,\
 	$(eval $(call orfs_stage,aphidel_hs,$(stage))))
 
 # aphidel_hs reports

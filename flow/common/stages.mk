@@ -5,9 +5,10 @@ NUM_CORES = 4
 
 # ORFS for one level
 # Every level builds in build/LEVEL, with ORFS's folders one level deep, and our own
-# targets (orfs_targets.mk) run inside ORFS's make so that they see its variables.
+# targets (orfs_targets.mk, orfs_sessions.mk) run inside ORFS's make so that they see its variables.
 orfs = $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/orfs_targets.mk \
+	-f $(CURDIR)/flow/common/orfs_sessions.mk \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
