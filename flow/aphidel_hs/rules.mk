@@ -77,8 +77,8 @@ RESULT_aphidel_hs_hold = build/aphidel_hs/results/5_1_grt.odb
 PREVIOUS_aphidel_hs_hold = global-route
 TARGETS_aphidel_hs_hold = do-hold
 ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
-	HOLD_TCL="$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
-	$(CURDIR)/flow/aphidel_hs/hold_route.tcl"
+	HOLD_TCL='$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
+	$(CURDIR)/flow/aphidel_hs/hold_route.tcl'
 INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
 	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/global_route_pre.tcl flow/common/orfs_sessions.mk \
 	constraints/aphidel_hs_func.sdc
@@ -95,9 +95,9 @@ INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
-ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=5 ECO_TCL="$(CURDIR)/flow/aphidel_hs/eco.tcl \
+ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=5 ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco.tcl \
 	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
-	$(CURDIR)/flow/aphidel_hs/eco_route.tcl"
+	$(CURDIR)/flow/aphidel_hs/eco_route.tcl'
 INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \
 	flow/aphidel_hs/eco_route.tcl flow/common/eco_load.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
 	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk
