@@ -18,7 +18,12 @@ set routed [expr {$database eq "6_1_eco.odb"}]
 if {$routed} {
   read_spef $::env(OBJECTS_DIR)/5_route.spef
 } else {
+  # Clock wires as the flow estimates them after the tree (cts.tcl). With the platform's 51 ohm/um
+  # for clock wires, against 19 on M5 where the tree runs, the fast session found 6,469 pins below
+  # the margin on run T12's database and added 8,011 buffers; on T8's, with M5's estimate, 370 pins
+  # had been below it.
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_func.sdc
