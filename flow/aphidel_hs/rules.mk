@@ -37,6 +37,11 @@ INPUTS_aphidel_hs_floorplan = flow/aphidel_hs/config.mk flow/aphidel_hs/outline.
 RESULT_aphidel_hs_global-place = build/aphidel_hs/results/3_3_place_gp.odb
 PREVIOUS_aphidel_hs_global-place = floorplan
 TARGETS_aphidel_hs_global-place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# Run T8's detailed route met 32,591 violations on M2 and M3 after its first pass. The head's logic
+# fills about a quarter of its rows, but global placement packed it to 0.65 around the head's
+# middle, where T8's guides filled M2 and M3 to over 80% of their tracks in about a third of the
+# area. A placement trial at 0.5 met timing after placement repair (+0.03 ps).
+ORFS_ARGS_aphidel_hs_global-place = PLACE_DENSITY=0.5
 INPUTS_aphidel_hs_global-place = flow/aphidel_hs/config.mk flow/aphidel_hs/global_place.tcl \
 	flow/aphidel_hs/scan.tcl
 
