@@ -91,10 +91,10 @@ INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl 
 # aphidel_hs detailed route and filler cells
 RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
 PREVIOUS_aphidel_hs_detail-route = hold
-# The top's detailed routing ends after its first pass, leaving what violations remain, so that a
-# run reaches its GDS and the whole sign-off run within a session: T8's first pass took an hour on
-# eight threads and its second had done a fifth of the die after 21 minutes. Ten threads, at about
-# 30 GB for eight (T8).
+# The top's detailed routing ends after its second pass (iterations 0 and 1), leaving what
+# violations remain, so that a run reaches its GDS within a session: T8's first pass took an hour
+# on eight threads and its second had done a fifth of the die after 21 minutes. Ten threads; T12's
+# first pass took 42 minutes and 32 GB on ten.
 ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=1
 THREADS_aphidel_hs_detail-route = 10
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -103,9 +103,9 @@ INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 # aphidel_hs repair on the routed database
 # Setup by Vt swaps with both corners (eco.tcl), which move no wire. Hold is mended before detailed
 # routing (the hold stage). The hold sessions on the routed database (eco_hold.tcl at SLOW and
-# FAST) are left out of the list while detailed routing stops after its first pass: any buffer they
-# add sends eco_route.tcl into a detailed route of the whole die with the first pass's violations
-# still in it, which takes hours. eco_route.tcl then keeps the routing as it stands.
+# FAST) are left out of the list while detailed routing stops early: any buffer they add sends
+# eco_route.tcl into a detailed route of the whole die with the early passes' violations still in
+# it, which takes hours. eco_route.tcl then keeps the routing as it stands.
 RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
