@@ -119,7 +119,9 @@ INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/a
 RESULT_aphidel_hs_final = build/aphidel_hs/results/6_final.gds
 PREVIOUS_aphidel_hs_final = eco
 TARGETS_aphidel_hs_final = do-6_final.sdc do-6_report do-gds
-INPUTS_aphidel_hs_final = flow/aphidel_hs/config.mk flow/aphidel_hs/final.tcl
+# The GDS merge takes each partition's layout from the partition's own GDS.
+ORFS_ARGS_aphidel_hs_final = ADDITIONAL_GDS=$(CURDIR)/build/tag_bank/results/6_final.gds
+INPUTS_aphidel_hs_final = flow/aphidel_hs/config.mk flow/aphidel_hs/final.tcl build/tag_bank/results/6_final.gds
 
 $(foreach stage,netlist synth floorplan global-place place cts global-route hold detail-route eco final,\
 	$(eval $(call orfs_stage,aphidel_hs,$(stage))))
