@@ -1,4 +1,5 @@
-# Layout picture of the placed top: partitions, the head's flops and logic, spine cells and pins
+# Layout picture of the top: partitions, the head's flops and logic, spine cells, pins and, when
+# the table has them, the detailed router's violation markers
 import pya
 
 rows = [line.rstrip("\n").split("\t") for line in open(tsv)]
@@ -7,7 +8,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("aphidel_hs")
 styles = {"die": 0x606060, "partition": 0x4070c0, "logic": 0x60b060, "flop": 0xd8b040,
-          "spine": 0xe04040, "pin": 0xffffff, "name": 0xffffff}
+          "spine": 0xe04040, "pin": 0xffffff, "name": 0xffffff, "violation": 0xff40ff}
 layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(styles)}
 
 def box(row):
@@ -18,6 +19,8 @@ for row in rows:
         top.shapes(layers["die"]).insert(box(row))
     elif row[0] == "pin":
         top.shapes(layers["pin"]).insert(box(row).enlarged(400, 400))
+    elif row[0] == "violation":
+        top.shapes(layers["violation"]).insert(box(row).enlarged(300, 300))
     else:
         top.shapes(layers[row[0]]).insert(box(row))
         if row[0] == "partition":

@@ -127,7 +127,7 @@ $(foreach stage,netlist synth floorplan global-place place cts global-route hold
 	$(eval $(call orfs_stage,aphidel_hs,$(stage))))
 
 # aphidel_hs reports
-.PHONY: aphidel_hs-report aphidel_hs-image aphidel_hs-image-routed clean-aphidel_hs
+.PHONY: aphidel_hs-report aphidel_hs-image aphidel_hs-image-routed aphidel_hs-image-final clean-aphidel_hs
 aphidel_hs-report: aphidel_hs-place
 	$(call orfs,aphidel_hs) run RUN_SCRIPT=$(CURDIR)/flow/aphidel_hs/report.tcl RUN_LOG_NAME_STEM=report
 
@@ -135,6 +135,13 @@ aphidel_hs-image: aphidel_hs-place
 	$(call orfs,aphidel_hs) run RUN_SCRIPT=$(CURDIR)/flow/aphidel_hs/image.tcl RUN_LOG_NAME_STEM=image
 	QT_QPA_PLATFORM=offscreen klayout -z -rd tsv=build/aphidel_hs/objects/3_place.tsv \
 		-rd png=build/aphidel_hs/aphidel_hs_placed.png -r flow/aphidel_hs/image.py
+
+# The final top with the detailed router's violation markers
+aphidel_hs-image-final: aphidel_hs-final
+	$(call orfs,aphidel_hs) run RUN_SCRIPT=$(CURDIR)/flow/aphidel_hs/image.tcl RUN_LOG_NAME_STEM=image_final \
+		IMAGE_DB=6_final IMAGE_DRC=$(CURDIR)/build/aphidel_hs/reports/5_route_drc.rpt
+	QT_QPA_PLATFORM=offscreen klayout -z -rd tsv=build/aphidel_hs/objects/6_final.tsv \
+		-rd png=build/aphidel_hs/aphidel_hs_final.png -r flow/aphidel_hs/image.py
 
 aphidel_hs-image-routed: aphidel_hs-final
 	$(call orfs,aphidel_hs) do-image IMAGE_STAGE=6_final IMAGE_ROUTING=1
