@@ -26,6 +26,8 @@ T6    aphidel_hs    clock tree trial -304    --        -109      --       --    
 T7    aphidel_hs    global route     +0.08   0         -23.0     0        --    9,383      ``t7-top-route.rst``
 T8    aphidel_hs    detailed route   -38.1   -544      -85.8     0        32,591 --         ``t8-top-detailed-route.rst``
 T9    aphidel_hs    global route     -1,576  -47,521   -577      0        --    --         ``t9-top-layer-adjustment.rst``
+T11   aphidel_hs    global route     -1,163  -36,053   -327      0        --    --         ``t11-top-full-reroute.rst``
+T12   aphidel_hs    final, 2 passes  SETUP12 TNS12     HOLD12    0        3,753 11,360     ``t12-top-route.rst``
 ===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
@@ -38,6 +40,10 @@ are before repair; T7 used the RTL of ``157d6ed`` and the flow of
 is at global route, one corner a session, and its DRC count is the
 detailed router's after its first pass, when the run was stopped. T9 used
 the flow of ``7640937``, and its figures are the flow's at global route with
-both corners loaded. Hold in P0 and P1
+both corners loaded. T11 used the flow of ``5ace216`` on T7's tree, with
+figures at global route with both corners loaded. T12 was placed again from
+T7's floorplan with the flow of ``487f508``; its
+detailed routing stopped after two passes, its DRC count is the router's, and
+its timing is SIGNOFF_SRC. Hold in P0 and P1
 is with ideal clocks and is not listed. The T5 figures are before repair and
 include the false ``cfg_clk`` hold miss that its record explains.

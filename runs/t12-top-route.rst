@@ -1,0 +1,131 @@
+Top T12: head at 0.5, lighter layer adjustment, hold before routing, first routed top
+=====================================================================================
+
+T12 placed the top again from T7's floorplan (RTL of ``157d6ed``) with the
+flow of ``a88efc6``: the head's logic at a placement density of 0.5, the
+tree as in T7, 0.4 of M2 and M3 reserved in global routing (the platform's
+0.25 on M4 and above), setup repair and a full global route after it, hold
+buffers at SS and at FF each in a session of its own before detailed
+routing, and one pass of detailed routing.
+
+Placement and clock tree
+------------------------
+
+=============================  =====================  =====================
+Figure (flow, both corners)    after placement        after the tree
+=============================  =====================  =====================
+setup WNS                      +0.30 ps (ideal)       +1.24 ps
+hold WNS                       --                     -38.2 ps
+design area (with partitions)  132,899 um2            133,665 um2 (before the
+                                                      tree's repair)
+hold buffers                   --                     11,182
+=============================  =====================  =====================
+
+Global route
+------------
+
+Global routing took 63 seconds (T11: 379) and had no overflow. The repair
+after it reached +0.04 ps (142 buffers inserted, 328 cells resized, 260 by
+Vt); after the full route that follows it the flow read -43.9 ps of setup
+(TNS -1,414 ps) at SS. The partitions' clock pins came at about 523 ps at SS
+(``u_bank3/clk``), so the trunk kept its route.
+
+::
+
+    Layer   T8 usage            T12 usage
+    M2      354,542 (27.6%)     336,095 (33.5%)
+    M3      447,690 (27.1%)     431,277 (34.1%)
+    M4      184,731 (14.5%)     215,752 (16.9%)
+    M5      70,295 (5.8%)       106,816 (8.8%)
+    M6      25,788 (3.3%)       27,562 (3.5%)
+
+The percentages are of each run's own resources after its adjustment.
+
+Hold before detailed routing
+----------------------------
+
+The hold sessions (``eco_hold.tcl``, sign-off SDC of the functional mode,
+placement parasitics, clock wires estimated on M5) on the repaired database:
+
+======  ============  ===========  ====================================
+Corner  hold before   hold after   buffers
+======  ============  ===========  ====================================
+FF      -41.6 ps      -15.9 ps     965 on 521 pins in 5 rounds; 47 pins
+                                   held back by their setup room
+SS      -102.1 ps     +5.6 ps      51 on 20 pins in 4 rounds
+======  ============  ===========  ====================================
+
+A first attempt estimated clock wires with the platform's figures (51
+ohm/um, against 19 on M5 where the tree runs) and found 6,469 pins below
+the margin at FF, for 8,011 buffers; it was stopped before detailed routing.
+After the buffers, global routing again had no overflow (779,342 um), and
+the flow read -51.6 ps of setup and -16.3 ps of hold with both corners
+loaded.
+
+Detailed route
+--------------
+
+Detailed routing ran on ten threads and stopped after its second pass
+(``DETAILED_ROUTE_END_ITERATION=1``). Its first pass took 42 minutes and
+32 GB, and ended with 24,154 violations (T8: 32,591 after an hour on eight
+threads):
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    286      0    202      0      5      0
+    EOL                  0    886      0    225      0    132      0     17      0      2
+    Metal Spacing      177    968      0    952      0    334      0     97      0      4
+    Recheck             12   4854      0   3236      0    802      0    142      0     16
+    Short                0   2638    137    705     16    273     20     96      3     10
+    eolKeepOut           0   5217      0    840      0    709      0    117      0     18
+
+The count at each tenth of the first pass, against T8's and a probe on T11's
+database (0.6/0.5/0.35 reserved, head at 0.65; one pass, stopped at half):
+
+=====  ======  ======  ======
+Done   T8      T11     T12
+=====  ======  ======  ======
+10%    6,933   3,977   4,848
+20%    6,972   4,012   4,896
+40%    13,493  7,425   9,455
+50%    13,542  7,757   9,499
+60%    18,768  --      12,442
+100%   23,741  --      15,090
+end    32,591  --      24,154
+=====  ======  ======  ======
+
+(The count at 100% is the router's running figure; the figure at the end is
+after its own check of the whole die.)
+
+The second pass took 51 minutes and left 3,753 violations, 3,717 of them in
+the head and 36 in the spine:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Corner Spacing       0      0      0      0      0      1      0      0      0      0      0
+    CutSpcTbl            0      0      0      0     93      0     87      0      8      0      1
+    EOL                  0    213      0     69      0     58      0     19      0      1      0
+    Metal Spacing       40     95      0    283      0     51      0     19      0      5      0
+    Recheck              7    394      0    265      0     24      0      0      0      0      0
+    Short                0    221      6    134      2     93      5     24      0      8      0
+    eolKeepOut           0    900      0    231      0    291      0     96      0      9      0
+
+The router's report, binned by place (``5_route_drc.rpt``, centre of each
+marker), puts 1,728 of them (46%) in one 20 x 20 um square of the head,
+x 120 to 140 um and y 60 to 80 um, most near (134, 65). That square holds
+1,611 cells, among them 90 BUFx24 and 22 clock gates; the next squares have
+at most 143. What crowds the router there has not been traced yet. The
+count fell by a factor of 6.4 in the second pass, so more passes would
+likely have gone on falling; they were not run, to leave time for the GDS.
+
+Repair on the routed database
+-----------------------------
+
+On the extracted parasitics, with both corners loaded, setup was -62.0 ps
+(TNS -2,168 ps) at SS before the Vt swaps and +0.4 ps after 625 of them.
+Hold read -27.3 ps with both corners loaded, which includes the
+``cfg_clk`` figure that only single-corner timing states correctly. No cell
+was added or moved, so the routing stands as detailed routing left it.
+SLVT is 2.5% of the top's cells (1,678 of 68,192).
