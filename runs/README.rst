@@ -9,26 +9,26 @@ standard-cell area plus the SRAMs at the partition, and the top's own
 cell area at the top. A dash means the stage did not give the
 figure.
 
-===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
-Run   Level         Stage reached    WNS ps  TNS ps    Hold ps   Overflow DRC   Area um2   Record
-===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
-P0    tag_bank      global place     -106    -10,369   --        --       --    7,709      ``p0-partition-outline.rst``
-P1    tag_bank      place            +0.2    0         --        --       --    7,971      ``p0-partition-outline.rst``
-P3    tag_bank      clock tree       -152    -83,801   -51       --       --    --         ``p3-partition-clock-tree.rst``
-P4    tag_bank      global route     +0.5    0         +15.0     0        --    8,311      ``p3-partition-clock-tree.rst``
-P5    tag_bank      final            +14.9   0         +8.0      0        0     8,311      ``p5-partition-route.rst``
-P6    tag_bank      signed off       +55.8   0         +10.8     0        0     8,313      ``p6-partition-signoff.rst``
-T2    aphidel_hs    global place     --      --        --        --       --    --         ``t1-top-global-place.rst``
-T3    aphidel_hs    place            -358    -428,000  +0.5      --       --    9,298      ``t3-top-placement.rst``
-T4    aphidel_hs    place            -1.0    -5.1      +0.45     --       --    9,335      ``t3-top-placement.rst``
-T5    aphidel_hs    clock tree trial -686    --        -973      --       --    --         ``t5-top-clock-tree-trials.rst``
-T6    aphidel_hs    clock tree trial -304    --        -109      --       --    9,198      ``t6-top-clock-tree.rst``
-T7    aphidel_hs    global route     +0.08   0         -23.0     0        --    9,383      ``t7-top-route.rst``
-T8    aphidel_hs    detailed route   -38.1   -544      -85.8     0        32,591 --         ``t8-top-detailed-route.rst``
-T9    aphidel_hs    global route     -1,576  -47,521   -577      0        --    --         ``t9-top-layer-adjustment.rst``
-T11   aphidel_hs    global route     -1,163  -36,053   -327      0        --    --         ``t11-top-full-reroute.rst``
-T12   aphidel_hs    final, 2 passes  SETUP12 TNS12     HOLD12    0        3,753 11,360     ``t12-top-route.rst``
-===== ============= ================ ======= ========= ========= ======== ===== ========== ===============================
+===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
+Run   Level         Stage reached    WNS ps  TNS ps    Hold ps   Overflow DRC    Area um2   Record
+===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
+P0    tag_bank      global place     -106    -10,369   --        --       --     7,709      ``p0-partition-outline.rst``
+P1    tag_bank      place            +0.2    0         --        --       --     7,971      ``p0-partition-outline.rst``
+P3    tag_bank      clock tree       -152    -83,801   -51       --       --     --         ``p3-partition-clock-tree.rst``
+P4    tag_bank      global route     +0.5    0         +15.0     0        --     8,311      ``p3-partition-clock-tree.rst``
+P5    tag_bank      final            +14.9   0         +8.0      0        0      8,311      ``p5-partition-route.rst``
+P6    tag_bank      signed off       +55.8   0         +10.8     0        0      8,313      ``p6-partition-signoff.rst``
+T2    aphidel_hs    global place     --      --        --        --       --     --         ``t1-top-global-place.rst``
+T3    aphidel_hs    place            -358    -428,000  +0.5      --       --     9,298      ``t3-top-placement.rst``
+T4    aphidel_hs    place            -1.0    -5.1      +0.45     --       --     9,335      ``t3-top-placement.rst``
+T5    aphidel_hs    clock tree trial -686    --        -973      --       --     --         ``t5-top-clock-tree-trials.rst``
+T6    aphidel_hs    clock tree trial -304    --        -109      --       --     9,198      ``t6-top-clock-tree.rst``
+T7    aphidel_hs    global route     +0.08   0         -23.0     0        --     9,383      ``t7-top-route.rst``
+T8    aphidel_hs    detailed route   -38.1   -544      -85.8     0        32,591  --         ``t8-top-detailed-route.rst``
+T9    aphidel_hs    global route     -1,576  -47,521   -577      0        --     --         ``t9-top-layer-adjustment.rst``
+T11   aphidel_hs    global route     -1,163  -36,053   -327      0        --     --         ``t11-top-full-reroute.rst``
+T12   aphidel_hs    final, 2 passes  +0.4    0         -55.1     0        3,753  11,360     ``t12-top-route.rst``
+===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
 P1 to P4 with that of ``330d08b``, P5 with that of ``024e861``, P6 with that
@@ -44,6 +44,8 @@ both corners loaded. T11 used the flow of ``5ace216`` on T7's tree, with
 figures at global route with both corners loaded. T12 was placed again from
 T7's floorplan with the flow of ``487f508``; its
 detailed routing stopped after two passes, its DRC count is the router's, and
-its timing is SIGNOFF_SRC. Hold in P0 and P1
+its timing is the sign-off command's timing checks on the extracted layout
+(setup at SS in the functional mode, hold the worst over both modes and
+all corners, here the shift mode at SS). Hold in P0 and P1
 is with ideal clocks and is not listed. The T5 figures are before repair and
 include the false ``cfg_clk`` hold miss that its record explains.

@@ -129,3 +129,80 @@ Hold read -27.3 ps with both corners loaded, which includes the
 ``cfg_clk`` figure that only single-corner timing states correctly. No cell
 was added or moved, so the routing stands as detailed routing left it.
 SLVT is 2.5% of the top's cells (1,678 of 68,192).
+
+GDS
+---
+
+The first GDS merge stopped on an empty ``tag_bank`` cell, since the final
+stage did not give the merge the partition's GDS; with ``ADDITIONAL_GDS``
+(``487f508``) the final stage ran again and wrote the top's GDS with the
+eight partitions in it. Picture (head's flops yellow, logic green, spine red,
+the router's violation markers magenta):
+
+.. image:: images/aphidel_hs_routed_t12.png
+   :width: 640
+   :alt: routed top of run T12
+
+Sign-off checks
+---------------
+
+A whole ``signoff run`` of the top did not fit in the session: its drc,
+power and ir checks were left out, and the others ran in four groups, each
+with its own output folder, on the layout above and the RTL of
+``157d6ed``. The groups' verdicts (``OPEN`` is a miss that the pending list
+names, ``FAIL`` a miss it does not, or a pending row that nothing fails any
+more):
+
+============  =========  ===================================================
+Check         Verdict    Figure or reason
+============  =========  ===================================================
+design        PASS       14 of 14 items
+bench         PASS       1000 requests per kcycle, forward latency 8
+coverage      PASS       3 of 3 items
+mutants       PASS       five survivors noted: three in the SEC-DED
+                         check, one reset copy's clock, one in
+                         ``u_bank3.result_valid``
+size          PASS       46,566 synthesised cells
+placement     FAIL       all items pass; its pending row is to go
+grid          FAIL       all items pass; its pending row is to go
+macros        FAIL       all items pass; its pending row is to go
+antenna       N/A        the kit has no antenna rules
+lvs           OPEN       132 shorts, one VDD to VSS through signal nets
+routing       ROUTING12
+corners       FAIL       all items pass; its pending row is to go
+parasitics    FAIL       all items pass; its pending row is to go
+slack         OPEN       setup met in both modes at SS, TT and FF; hold
+                         func -7.3 ps SS, -14.8 ps TT, -23.4 ps FF (201
+                         endpoints); shift -55.1 ps SS, -47.1 ps FF
+electrical    OPEN       117 pins over the 320 ps slew at SS, worst the
+                         partitions' scan_in and rst pins at 753 ps
+clocks        CLOCKS12
+sdc           SDC12
+constrained   CONSTR12
+exceptions    EXCEPT12
+structure     OPEN       16 constant outputs and 28 unread inputs not listed
+crossings     FAIL       36 crossings from the slice_id strap not listed
+equiv         OPEN       32 partition scan_in pins differ (stitched after
+                         synthesis)
+rtl           OPEN       30 of 13,838 registers' next states differ
+                         (``u_mesh_ingress.wait_id[1]``), and the 32 scan_in
+                         pins
+gatesim       OPEN       none of 22 items passes: the partition's assertion
+                         that the top never loads an occupied pending
+                         register fails from the random starts, on the
+                         synthesised and the final netlist
+============  =========  ===================================================
+
+Own checks on the same layout
+-----------------------------
+
+* Scan shift through all 32 chains of the final netlist, with the
+  partitions' final netlists: 34,730 scan flops, no error.
+* Floorplan check (utilization, gaps, pins, chains) and SLVT share (2.5%):
+  pass.
+* Flat timing (both netlists, each copy's SPEF), one corner a session:
+  setup +55.8 ps at SS and +322.9 ps at FF in the functional mode, hold
+  -158.0 ps at SS and -108.3 ps at FF in both modes. The worst hold paths run
+  from ``u_bank4``'s ``init_done`` register into ``sweep_done``, and from
+  ``scan_in[0]`` into a forwarding-table register, which sign-off times at
+  -7.3 ps at SS against -150.2 ps here. The difference is not traced yet.
