@@ -168,7 +168,7 @@ grid          FAIL       all items pass; its pending row is to go
 macros        FAIL       all items pass; its pending row is to go
 antenna       N/A        the kit has no antenna rules
 lvs           OPEN       132 shorts, one VDD to VSS through signal nets
-routing       ROUTING12
+routing       OPEN       2,997 rule violations (31 of 35 items fail)
 corners       FAIL       all items pass; its pending row is to go
 parasitics    FAIL       all items pass; its pending row is to go
 slack         OPEN       setup met in both modes at SS, TT and FF; hold
@@ -176,10 +176,12 @@ slack         OPEN       setup met in both modes at SS, TT and FF; hold
                          endpoints); shift -55.1 ps SS, -47.1 ps FF
 electrical    OPEN       117 pins over the 320 ps slew at SS, worst the
                          partitions' scan_in and rst pins at 753 ps
-clocks        CLOCKS12
-sdc           SDC12
-constrained   CONSTR12
-exceptions    EXCEPT12
+clocks        OPEN       clock-pin slew 63.6 ps at TT on 4 of 13,814
+                         pins (60 allowed); port registers within 35.6
+                         ps of the mean; skew 81 ps
+sdc           PASS       20 of 20 items
+constrained   PASS       19 of 19 items
+exceptions    PASS       3 of 3 items
 structure     OPEN       16 constant outputs and 28 unread inputs not listed
 crossings     FAIL       36 crossings from the slice_id strap not listed
 equiv         OPEN       32 partition scan_in pins differ (stitched after
