@@ -64,7 +64,7 @@ Cause: the spine's horizontal tracks
 
 The spine is 12 um high between the two partition rows, and its bus nets run
 on M2, M4 and M6. From T8's guides, the spine used about 37% of its M2
-tracks on average and 63% at the 95th percentile, M4 29% and 59%, M6 10% and
+tracks on average and 63% at the 95th percentile, M4 29% and 59%, M6 8% and
 34% (guide counts per 0.57 um cell against raw tracks; guides overlap, so
 these figures are upper bounds). With 0.6 of M2 reserved, M2 keeps 40% of
 its tracks and its excess has to go to M4, which with 0.35 reserved keeps
