@@ -73,3 +73,43 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-stage synchronizers"
+
+# The slice_id strap
+# Aphidel-HS integration notes, Strap: stable before rst_n is released and unchanged while the slice
+# runs; the SDC bounds its delay but does not time it as a functional path.
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "strap of the slice number, stable before rst_n is released and unchanged while the slice runs"
+
+# Ports that the final netlist drives with a constant or does not read
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every configuration access is answered OKAY, unmapped addresses too (Aphidel-HS interface, AXI4-Lite)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[20]", "axi_rdata[21]",
+         "axi_rdata[23]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]",
+         "axi_rdata[29]", "axi_rdata[31]"]
+reason = "no register has a field above bit 15; only ID (0x4148_5301) sets upper bits, namely 19, 22, 24 and 30"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned offsets; the byte lanes come from axi_wstrb"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+         "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+         "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+         "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every writable field lies in bits 15 to 0, so the upper half-word and its strobes write nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_req_addr[0]", "mesh_req_addr[1]", "mesh_req_addr[2]", "mesh_req_addr[3]",
+         "mesh_req_addr[4]", "mesh_req_addr[5]"]
+reason = "the slice works on 64-byte lines, so the byte offset within the line is not used"
