@@ -240,6 +240,7 @@ module aphidel_hs_tb;
 
   // Reset tracking
   bit core_in_reset = 1'b0;
+  bit released_once = 1'b0;
   longint reset_cycle = 0;
   longint release_cycle = -1;
   bit slice_ready = 1'b0;
@@ -1361,6 +1362,7 @@ module aphidel_hs_tb;
 
   function automatic void core_reset_released();
     release_cycle = cycle;
+    released_once = 1'b1;
     // No beat comes for a WRITE cut off by the reset, and its die drops it at the FLUSH
     tx_owed.delete();
     tx_available = 0;
@@ -1554,7 +1556,9 @@ module aphidel_hs_tb;
     bit tx_pulse;
 
     // Transmit side
-    if (d2d_tx_valid) begin
+    // Before the first release, a flit within the reset grace comes from the slice's power-up
+    // state, ahead of the reset, and belongs to no request; check_reset_outputs judges later ones.
+    if (d2d_tx_valid && (released_once || cycle >= reset_cycle + RESET_GRACE)) begin
       receive_tx_flit(d2d_tx_flit);
     end
     tx_pulse = 1'b0;
