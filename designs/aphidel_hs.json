@@ -12,6 +12,7 @@
     "rtl/tag_bank_plru.sv",
     "rtl/tag_bank_way_check.sv",
     "rtl/tag_bank.sv",
+    "rtl/tag_bank_checks.sv",
     "rtl/hasher.sv",
     "rtl/mesh_ingress.sv",
     "rtl/mesh_egress.sv",

@@ -472,8 +472,8 @@ module tag_bank (
     end
   end
 
-  // The top holds back lookups that would load an occupied, non-draining register
-  assert property (@(posedge clk) disable iff (rst_q) !(pending_load && pending_valid && !pending_drain));
+  // The top holds back lookups that would load an occupied, non-draining register: checked in
+  // simulation by tag_bank_checks, bound to this module, from the first reset on.
 
   // PLRU touch and clear
   logic [6:0] touched;

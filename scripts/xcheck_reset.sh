@@ -21,9 +21,14 @@ mkdir -p "$out"
 # RTL file list
 files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
   designs/aphidel_hs.json) || fail "cannot read designs/aphidel_hs.json"
+# The simulation checks (*_checks.sv) are left out: they hold only assertions, bound to their
+# modules, and Icarus has no bind.
 sources=()
 for file in $files; do
   [ -f "$root/$file" ] || fail "missing $root/$file"
+  case $file in
+    *_checks.sv) continue ;;
+  esac
   sources+=("$root/$file")
 done
 
