@@ -42,6 +42,48 @@ if {$corner ni {ss ff}} {
 }
 file mkdir $out
 
+# Parasitic annotation
+# Every driver whose net has a load must carry the SPEF's parasitics. Drivers of nets without a load
+# (the clock tree's dummy loads, unused outputs, unread input ports) have no wire to annotate.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
+    error "no parasitic annotation report"
+  }
+  if {[regexp {Found (\d+) partially unannotated drivers} $report -> partial] && $partial > 0} {
+    error "$partial drivers with partial parasitics"
+  }
+  set loaded {}
+  foreach line [lrange [split $report "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name not found in the netlist"
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0} {
+      lappend loaded $name
+    }
+  }
+  puts "parasitics: $count drivers without parasitics, [llength $loaded] of them with a load"
+  if {[llength $loaded] > 0} {
+    error "[llength $loaded] loaded drivers without parasitics, first [lrange $loaded 0 4]"
+  }
+}
+
 if {[catch {
   # Libraries
   # The flow's cell libraries in all three flavours. The SRAM has only a typical view, which the SDC
@@ -66,12 +108,16 @@ if {[catch {
   }
 
   # Parasitics
-  # One extraction serves both corners. Each partition copy takes the partition's own SPEF.
+  # One extraction serves both corners. Each partition copy takes the partition's own SPEF. The
+  # session has one corner, so the files are read without -corner: in this OpenSTA, each read with
+  # -corner replaced the parasitics of the reads before it, and the timing ran on pin capacitances
+  # alone (201,485 drivers without parasitics on run T12).
   if {$parasitics ne "none"} {
-    read_spef -corner $corner $top_spef
+    read_spef $top_spef
     for {set bank 0} {$bank < 8} {incr bank} {
-      read_spef -corner $corner -path u_bank$bank $partition_spef
+      read_spef -path u_bank$bank $partition_spef
     }
+    check_annotation
     set ::clock_tree_built 1
   }
 
