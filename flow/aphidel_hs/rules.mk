@@ -91,11 +91,11 @@ INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl 
 # aphidel_hs detailed route and filler cells
 RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
 PREVIOUS_aphidel_hs_detail-route = hold
-# The top's detailed routing ends after its second pass (iterations 0 and 1), leaving what
-# violations remain, so that a run reaches its GDS within a session: T8's first pass took an hour
-# on eight threads and its second had done a fifth of the die after 21 minutes. Ten threads; T12's
-# first pass took 42 minutes and 32 GB on ten.
-ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=1
+# The top's detailed routing is bounded at twelve passes (iterations 0 to 11), so that a run
+# reaches its GDS within a session: T12, bounded at two, took 42 minutes for its first pass and 51
+# for its second (24,154 violations down to 3,753), and the later passes work only around what is
+# left. Ten threads; T12's first pass took 32 GB on ten.
+ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=11
 THREADS_aphidel_hs_detail-route = 10
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
