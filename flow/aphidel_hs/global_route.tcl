@@ -15,15 +15,5 @@ detailed_placement
 # straight (about 530 ps to the partitions' clock pins at SS). Routing every net again after the
 # repair gives the repaired netlist such a routing, and takes 6 to 14 minutes where the incremental
 # routing took 20 (run T11).
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt
-
-estimate_parasitics -global_routing
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-
-# The partitions' clock: the capture path into each column's south partition.
-foreach bank {0 1 2 3} {
-  report_checks -to [get_pins -of_objects [get_cells u_bank$bank] -filter "direction == input"] \
-    -path_delay max -format full_clock_expanded -digits 1
-}
+source $::env(LEVEL_DIR)/reroute.tcl
+reroute congestion_rerouted.rpt
