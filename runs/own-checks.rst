@@ -36,6 +36,9 @@ the reports kept in ``tests/cases``.
    * - ``scripts/flat_timing.tcl``
      - both levels before the clock tree, without parasitics
      - ``FAIL`` on negative setup and hold slack
+   * - ``scripts/flat_timing.tcl``
+     - run T12 with the top's SPEF given as the partition's
+     - ``FAIL ... could not run: 108209 drivers with partial parasitics``
    * - ``scripts/ir_sum.py``
      - two reports whose drops add to 20.1 mV (``tests/cases``)
      - ``FAIL ir_sum ... 20.10 mV (3.19% of 0.63 V)``
@@ -62,6 +65,12 @@ scan shift simulation          the placed partition (4 chains of 653 or 654
                                of run T8, linked with the partition's final
                                netlist (32 chains of 1,084 to 1,086 flops,
                                34,730 scan flops, 2,102 bits checked)
-flat timing                    not yet: the top has no routed netlist
+flat timing                    not yet: on run T12 it reads setup -65.3 ps at
+                               SS (func) and hold -19.3 ps at FF
+                               (``signoff/pending``). Until commit
+                               ``da47b78`` it read every SPEF with
+                               ``-corner``, which kept only the last file's
+                               parasitics; its T12 figures from before that
+                               were without parasitics and are void
 summed IR drop                 not yet: the top has no IR report
 =============================  ==============================================

@@ -22,7 +22,10 @@ def worst_drop(path):
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict) or check.get("status") not in ("pass", "fail", "open"):
         return None, f"{path} has no IR check that ran"
+    # A check's figures are objects with a value; the report's own are plain numbers.
     figures = {**report.get("figures", {}), **check.get("figures", {})}
+    figures = {name: value.get("value") if isinstance(value, dict) else value
+               for name, value in figures.items()}
     drops = [value for name, value in figures.items()
              if re.fullmatch(r"ir_drop_mv(_\w+)?", name) and isinstance(value, (int, float))]
     if not drops:
