@@ -28,6 +28,7 @@ T8    aphidel_hs    detailed route   -38.1   -544      -85.8     0        32,591
 T9    aphidel_hs    global route     -1,576  -47,521   -577      0        --     --         ``t9-top-layer-adjustment.rst``
 T11   aphidel_hs    global route     -1,163  -36,053   -327      0        --     --         ``t11-top-full-reroute.rst``
 T12   aphidel_hs    final, 2 passes  +0.4    0         -55.1     0        3,753  11,360     ``t12-top-route.rst``
+T12   aphidel_hs    whole sign-off   +0.4    0         -55.1     0        266    11,361     ``t12-top-signoff.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
@@ -46,6 +47,8 @@ T7's floorplan with the flow of ``487f508``; its
 detailed routing stopped after two passes, its DRC count is the router's, and
 its timing is the sign-off command's timing checks on the extracted layout
 (setup at SS in the functional mode, hold the worst over both modes and
-all corners, here the shift mode at SS). Hold in P0 and P1
-is with ideal clocks and is not listed. The T5 figures are before repair and
+all corners, here the shift mode at SS). The second T12 row is the whole
+``signoff run`` of that layout on the RTL of ``9f26104``; its DRC count is the
+deck's, on a sample of 350 of the die's 1,748 windows. Hold in P0 and P1 is
+with ideal clocks and is not listed. The T5 figures are before repair and
 include the false ``cfg_clk`` hold miss that its record explains.

@@ -208,3 +208,6 @@ Own checks on the same layout
   from ``u_bank4``'s ``init_done`` register into ``sweep_done``, and from
   ``scan_in[0]`` into a forwarding-table register, which sign-off times at
   -7.3 ps at SS against -150.2 ps here. The difference is not traced yet.
+  (Traced after this record: the script kept only the last SPEF it read, so
+  these figures ran on pin capacitances alone and are void. The corrected
+  figures are in ``t12-top-signoff.rst``.)
