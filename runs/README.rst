@@ -29,6 +29,7 @@ T9    aphidel_hs    global route     -1,576  -47,521   -577      0        --    
 T11   aphidel_hs    global route     -1,163  -36,053   -327      0        --     --         ``t11-top-full-reroute.rst``
 T12   aphidel_hs    final, 2 passes  +0.4    0         -55.1     0        3,753  11,360     ``t12-top-route.rst``
 T12   aphidel_hs    whole sign-off   +0.4    0         -55.1     0        266    11,361     ``t12-top-signoff.rst``
+T13   aphidel_hs    detailed route   -47.2   -4,118    -20.0     0        3,243  --         ``t13-top-slew-repair.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
@@ -49,6 +50,9 @@ its timing is the sign-off command's timing checks on the extracted layout
 (setup at SS in the functional mode, hold the worst over both modes and
 all corners, here the shift mode at SS). The second T12 row is the whole
 ``signoff run`` of that layout on the RTL of ``9f26104``; its DRC count is the
-deck's, on a sample of 350 of the die's 1,748 windows. Hold in P0 and P1 is
-with ideal clocks and is not listed. The T5 figures are before repair and
+deck's, on a sample of 350 of the die's 1,748 windows. T13 went on from T12's
+repaired global route with the flow of ``7cce8d3``; its timing is the flow's
+at global route with both corners loaded, and its DRC count the router's
+after its third pass, when the run was stopped. Hold in P0 and P1 is with
+ideal clocks and is not listed. The T5 figures are before repair and
 include the false ``cfg_clk`` hold miss that its record explains.

@@ -92,11 +92,12 @@ INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl 
 # aphidel_hs detailed route and filler cells
 RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
 PREVIOUS_aphidel_hs_detail-route = hold
-# The top's detailed routing is bounded at twelve passes (iterations 0 to 11), so that a run
-# reaches its GDS within a session: T12, bounded at two, took 42 minutes for its first pass and 51
-# for its second (24,154 violations down to 3,753), and the later passes work only around what is
-# left. Ten threads; T12's first pass took 32 GB on ten.
-ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=11
+# The top's detailed routing is bounded at three passes (iterations 0 to 2), so that a run reaches
+# its GDS within a session. T13's passes took 40, 47 and 30 minutes and left 23,954, 3,922 and 3,243
+# violations: the third took away only a sixth, most of what is left sits in one square of the head
+# that placement and the entry-clock trees crowd, and more passes would not end in a session. Ten
+# threads; the router peaks at 34 GB, so nothing else heavy runs beside it.
+ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=2
 THREADS_aphidel_hs_detail-route = 10
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
