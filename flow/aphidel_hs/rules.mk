@@ -40,8 +40,13 @@ TARGETS_aphidel_hs_global-place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_
 # Run T8's detailed route met 32,591 violations on M2 and M3 after its first pass. The head's logic
 # fills about a quarter of its rows, but global placement packed it to 0.65 around the head's
 # middle, where T8's guides filled M2 and M3 to over 80% of their tracks in about a third of the
-# area. A placement trial at 0.5 met timing after placement repair (+0.03 ps).
-ORFS_ARGS_aphidel_hs_global-place = PLACE_DENSITY=0.5
+# area. A placement trial at 0.5 met timing after placement repair (+0.03 ps). At 0.5 (runs T12
+# and T13) the detailed router still left most of its violations in one 20 x 20 um square of the
+# head, whose cells global placement had packed to 44% of the area with 22.4 pins per um2 (the
+# head's cells fill 24% of it). Global placement trials on T12's database, read in 20 um squares:
+# at 0.4 the densest held 18.3 pins per um2 (34%), at 0.33 14.6 (29%), with 8% more wire than at
+# 0.5 and no square standing out.
+ORFS_ARGS_aphidel_hs_global-place = PLACE_DENSITY=0.33
 INPUTS_aphidel_hs_global-place = flow/aphidel_hs/config.mk flow/aphidel_hs/global_place.tcl \
 	flow/aphidel_hs/scan.tcl
 
