@@ -187,12 +187,15 @@ module mesh_ingress
   //
   // A write joins the list one cycle after its handshake, so no port input
   // reaches the list. Its first beat can be presented in the next cycle and
-  // meets the list a cycle later again, so it always finds the entry.
+  // meets the list a cycle later again, so it always finds the entry. The
+  // list is a packed array: as an unpacked one, synthesis mapped it as a
+  // memory into registers named after two wide words, which the sign-off
+  // command's register matching could not pair with the RTL's words.
   logic        push_valid;
   logic [2:0]  push_slot;
   logic [11:0] push_id;
-  logic [2:0]  wait_slot [SLOT_COUNT];
-  logic [11:0] wait_id [SLOT_COUNT];
+  logic [SLOT_COUNT-1:0][2:0]  wait_slot;
+  logic [SLOT_COUNT-1:0][11:0] wait_id;
   logic [3:0]  wait_count;
   logic        wait_beat;
   logic        beat_match;
