@@ -8,7 +8,16 @@
 # The same sessions run on the global-route database before detailed routing (ECO_HOLD_DB =
 # 5_1_hold.odb), with placement parasitics, so that detailed routing routes the buffers with the
 # rest; those on the routed database then mend what the extracted parasitics show.
+#
+# A session named CORNER_SHIFT reads the shift mode's SDC instead. The flow's other sessions know only
+# the functional mode, and run T12's sign-off found hold misses in shift mode alone (-55 ps at SS from
+# axi_wstrb and axi_awaddr into u_cfg_regs, whose clock gate the shift mode times inside clk). Like
+# the fast session, it takes each pin's setup room from the slow functional session.
 set corner $::env(ECO_CORNER)
+set mode func
+if {[regexp {^(SLOW|FAST)_SHIFT$} $corner -> corner]} {
+  set mode shift
+}
 set database [expr {[info exists ::env(ECO_HOLD_DB)] ? $::env(ECO_HOLD_DB) : "6_1_eco.odb"}]
 read_db $::env(RESULTS_DIR)/$database
 foreach lib $::env(${corner}_LIB_FILES) {
@@ -26,12 +35,19 @@ if {$routed} {
   set_wire_rc -clock -layer M5
 }
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_func.sdc
+read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_$mode.sdc
+# With scan_en held at 1, OpenSTA passes no clock edge through the clock gates, whose test enable it
+# drives, and leaves every register behind them untimed (the u_cfg_regs paths above among them). The
+# shift sessions therefore leave scan_en free: they time shift mode's clock and delays with both
+# states of the scan enable, which holds the shift paths and adds the functional ones.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 if {!$routed} {
   estimate_parasitics -placement
 }
-puts "ECO: hold at $corner before repair"
+puts "ECO: hold at $corner in $mode mode before repair"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -39,7 +55,8 @@ report_worst_slack -min
 # A BUFx2 adds at most 30 ps at SS on these short nets; a pin keeps 40 ps of setup slack after its
 # last buffer.
 set setup_file $::env(RESULTS_DIR)/[file rootname $database]_setup_room.txt
-if {$corner eq "SLOW"} {
+set added_file $::env(RESULTS_DIR)/[file rootname $database]_hold_added.txt
+if {$corner eq "SLOW" && $mode eq "func"} {
   proc allow_buffer {name} {
     set slack [get_property [get_pins $name] slack_max]
     return [expr {$slack eq "INF" || $slack >= 40}]
@@ -51,10 +68,21 @@ if {$corner eq "SLOW"} {
     dict set room {*}$line
   }
   close $file
+  # Buffers that the sessions after the slow functional one put ahead of each pin
+  set added_before {}
+  if {[file exists $added_file]} {
+    set file [open $added_file]
+    while {[gets $file line] >= 0} {
+      dict incr added_before {*}$line
+    }
+    close $file
+  }
   proc allow_buffer {name} {
     global room added_here
     set slack [expr {[dict exists $room $name] ? [dict get $room $name] : 300}]
+    global added_before
     set count [expr {[dict exists $added_here $name] ? [dict get $added_here $name] : 0}]
+    incr count [expr {[dict exists $added_before $name] ? [dict get $added_before $name] : 0}]
     if {$slack - 30 * ($count + 1) < 40} {
       return 0
     }
@@ -65,20 +93,29 @@ if {$corner eq "SLOW"} {
 }
 
 source $::env(PROJECT_DIR)/flow/common/hold_fix.tcl
-set prefix [expr {$routed ? "hold_eco" : "hold_grt"}]_[string tolower $corner]
+set prefix [expr {$routed ? "hold_eco" : "hold_grt"}]_[string tolower $corner][expr {$mode eq "shift" ? "_shift" : ""}]
 set added [fix_hold BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) 8 $prefix allow_buffer]
 set total 0
 foreach count [dict values $added] {
   incr total $count
 }
-puts "ECO: $total hold buffers at $corner on [dict size $added] pins"
+puts "ECO: $total hold buffers at $corner in $mode mode on [dict size $added] pins"
+if {$corner eq "SLOW" && $mode eq "func"} {
+  file delete $added_file
+} else {
+  set file [open $added_file a]
+  dict for {name count} $added {
+    puts $file [list $name $count]
+  }
+  close $file
+}
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -format end -group_path_count 5
 
 # Setup room for the fast session
 # Every register pin within 300 ps of a setup miss at SS, with its slack.
-if {$corner eq "SLOW"} {
+if {$corner eq "SLOW" && $mode eq "func"} {
   set ends {}
   foreach path [find_timing_paths -path_delay max -slack_max 300 -group_path_count 200000 -endpoint_path_count 1] {
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]

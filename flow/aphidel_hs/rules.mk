@@ -79,7 +79,8 @@ INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/globa
 
 # aphidel_hs hold before detailed routing
 # Hold buffers at SS and at FF, each corner in a session of its own with the sign-off SDC and
-# placement parasitics (eco_hold.tcl), then global routing again, slew repair and global routing
+# placement parasitics (eco_hold.tcl), in the functional mode and then in shift mode, then global
+# routing again, slew repair and global routing
 # once more (hold_route.tcl), so that detailed routing routes the buffers with everything else. On the routed database, incremental
 # detailed routing of five buffers in the partition took 20 minutes a pass on four threads and
 # came back with 112 violations after its first, so hold is mended ahead of it.
@@ -88,11 +89,12 @@ PREVIOUS_aphidel_hs_hold = global-route
 TARGETS_aphidel_hs_hold = do-hold
 ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
 	HOLD_TCL='$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
+	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW_SHIFT $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST_SHIFT \
 	$(CURDIR)/flow/aphidel_hs/hold_route.tcl'
 INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
 	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/reroute.tcl flow/aphidel_hs/global_route_pre.tcl \
 	flow/common/orfs_sessions.mk \
-	constraints/aphidel_hs_func.sdc
+	constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
 
 # aphidel_hs detailed route and filler cells
 RESULT_aphidel_hs_detail-route = build/aphidel_hs/results/5_route.odb
