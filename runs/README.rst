@@ -30,29 +30,34 @@ T11   aphidel_hs    global route     -1,163  -36,053   -327      0        --    
 T12   aphidel_hs    final, 2 passes  +0.4    0         -55.1     0        3,753  11,360     ``t12-top-route.rst``
 T12   aphidel_hs    whole sign-off   +0.4    0         -55.1     0        266    11,361     ``t12-top-signoff.rst``
 T13   aphidel_hs    detailed route   -47.2   -4,118    -20.0     0        3,243  --         ``t13-top-slew-repair.rst``
+T14   aphidel_hs    sign-off checks  +0.003  0         -19.5     0        872    11,757     ``t14-top-spread.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
-P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline),
-P1 to P4 with that of ``330d08b``, P5 with that of ``024e861``, P6 with that
-of ``64366b1``, T2 with that of ``628b193``, and T3 and T4 with that of
-``14e3eb6``. T5 used trial changes that were not committed. T6 was placed
-with the flow of ``932f0cf`` on the RTL of ``9fa4bca`` and its tree figures
-are before repair; T7 used the RTL of ``157d6ed`` and the flow of
-``6460329``. T8 went on from T7's tree with the flow of ``94ce35a``; its timing
-is at global route, one corner a session, and its DRC count is the
-detailed router's after its first pass, when the run was stopped. T9 used
-the flow of ``7640937``, and its figures are the flow's at global route with
-both corners loaded. T11 used the flow of ``5ace216`` on T7's tree, with
-figures at global route with both corners loaded. T12 was placed again from
-T7's floorplan with the flow of ``487f508``; its
-detailed routing stopped after two passes, its DRC count is the router's, and
-its timing is the sign-off command's timing checks on the extracted layout
-(setup at SS in the functional mode, hold the worst over both modes and
-all corners, here the shift mode at SS). The second T12 row is the whole
-``signoff run`` of that layout on the RTL of ``9f26104``; its DRC count is the
-deck's, on a sample of 350 of the die's 1,748 windows. T13 went on from T12's
-repaired global route with the flow of ``7cce8d3``; its timing is the flow's
-at global route with both corners loaded, and its DRC count the router's
-after its third pass, when the run was stopped. Hold in P0 and P1 is with
-ideal clocks and is not listed. The T5 figures are before repair and
-include the false ``cfg_clk`` hold miss that its record explains.
+P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
+to P4 with that of ``330d08b``, P5 with that of ``024e861``, P6 with that of
+``64366b1``, T2 with that of ``628b193``, and T3 and T4 with that of
+``14e3eb6``. T5 used trial changes that were not committed. T6 was placed with
+the flow of ``932f0cf`` on the RTL of ``9fa4bca`` and its tree figures are
+before repair; T7 used the RTL of ``157d6ed`` and the flow of ``6460329``. T8
+went on from T7's tree with the flow of ``94ce35a``; its timing is at global
+route, one corner a session, and its DRC count is the detailed router's after
+its first pass, when the run was stopped. T9 used the flow of ``7640937``, and
+its figures are the flow's at global route with both corners loaded. T11 used
+the flow of ``5ace216`` on T7's tree, with figures at global route with both
+corners loaded. T12 was placed again from T7's floorplan with the flow of
+``487f508``; its detailed routing stopped after two passes, its DRC count is
+the router's, and its timing is the sign-off command's timing checks on the
+extracted layout (setup at SS in the functional mode, hold the worst over both
+modes and all corners, here the shift mode at SS). The second T12 row is the
+whole ``signoff run`` of that layout on the RTL of ``9f26104``; its DRC count
+is the deck's, on a sample of 350 of the die's 1,748 windows. T13 went on from
+T12's repaired global route with the flow of ``7cce8d3``; its timing is the
+flow's at global route with both corners loaded, and its DRC count the
+router's after its third pass, when the run was stopped. T14 was synthesised
+again and run from synthesis with the flow of ``20da865`` on the RTL of
+``ce08e62``; its DRC count is the router's after its third pass, and its
+timing is the sign-off command's checks on the extracted layout (setup at SS
+in the functional mode, hold the worst over both modes and all corners, here
+FF), from a run of every check but drc, with drc in a run of its own. Hold in
+P0 and P1 is with ideal clocks and is not listed. The T5 figures are before
+repair and include the false ``cfg_clk`` hold miss that its record explains.

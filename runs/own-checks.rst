@@ -57,20 +57,22 @@ Check                          Passed on
 =============================  ==============================================
 flow check                     the partition's global placement in CI
 floorplan check                P6 final partition (14 checks), T4 placed top
-                               (17 checks)
-SLVT check                     P6 (1.6%), T4 (2.8%)
+                               (17 checks), T14 final top (17 checks)
+SLVT check                     P6 (1.6%), T4 (2.8%), T14 final (2.8%)
 four-state check               the RTL (666 cycles, no unknown control output)
 scan shift simulation          the placed partition (4 chains of 653 or 654
-                               flops); the top's netlist after the clock tree
-                               of run T8, linked with the partition's final
-                               netlist (32 chains of 1,084 to 1,086 flops,
-                               34,730 scan flops, 2,102 bits checked)
-flat timing                    not yet: on run T12 it reads setup -65.3 ps at
-                               SS (func) and hold -19.3 ps at FF
-                               (``signoff/pending``). Until commit
-                               ``da47b78`` it read every SPEF with
-                               ``-corner``, which kept only the last file's
-                               parasitics; its T12 figures from before that
-                               were without parasitics and are void
-summed IR drop                 not yet: the top has no IR report
+                               flops); the top's final netlist of run T14,
+                               linked with the partition's final netlist (32
+                               chains of 1,084 to 1,086 flops, each from its
+                               port through a partition's chain and the top's
+                               flops, 34,730 scan flops, 2,102 bits checked)
+flat timing                    not yet: on run T14 it reads setup -91.1 ps at
+                               SS (func) and hold -19.5 ps at FF in both
+                               modes (``signoff/pending``); shift at SS
+                               passes. Until commit ``da47b78`` it read every
+                               SPEF with ``-corner``, which kept only the last
+                               file's parasitics; its T12 figures from before
+                               that were without parasitics and are void
+summed IR drop                 not yet: partition 3.33 mV (P8) and top 40.86
+                               mV (T14) add to 7.01% of 0.63 V, against 3%
 =============================  ==============================================
