@@ -172,13 +172,17 @@ electrical      open      open
 routing         open      open
 lvs             open      open
 ir              open      open
-record          fail      pass
-levels          fail      pass
+record          open      pass
+levels          pass      pass
 drc             open      open
 ==============  ========  ===================================================
 
 equiv, rtl and clocks failed only on their pending rows, which nothing
-failed any more, and the rows are gone. From the run's output:
+failed any more, and the rows are gone. levels failed on P7's report, older
+than ``mesh_ingress``'s change, and record on T12's recorded figures. A third
+run (``--only levels,equiv,rtl,clocks,record``), after P8 and with those rows
+gone and a pending record row added, passed equiv, rtl, clocks and levels and
+left record open. From the first run's output:
 
 ::
 
