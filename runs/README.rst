@@ -31,6 +31,8 @@ T12   aphidel_hs    final, 2 passes  +0.4    0         -55.1     0        3,753 
 T12   aphidel_hs    whole sign-off   +0.4    0         -55.1     0        266    11,361     ``t12-top-signoff.rst``
 T13   aphidel_hs    detailed route   -47.2   -4,118    -20.0     0        3,243  --         ``t13-top-slew-repair.rst``
 T14   aphidel_hs    sign-off checks  +0.003  0         -19.5     0        872    11,757     ``t14-top-spread.rst``
+P9    tag_bank      whole sign-off   +55.8   0         +11.2     0        0      --         ``t15-top-grid.rst``
+T15   aphidel_hs    detailed route   -47.1   -2,078    -21.1     0        19,307 --         ``t15-top-grid.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -59,5 +61,10 @@ again and run from synthesis with the flow of ``20da865`` on the RTL of
 timing is the sign-off command's checks on the extracted layout (setup at SS
 in the functional mode, hold the worst over both modes and all corners, here
 FF), from a run of every check but drc, with drc in a run of its own. Hold in
-P0 and P1 is with ideal clocks and is not listed. The T5 figures are before
+P0 and P1 is with ideal clocks and is not listed. P9 is the partition rebuilt from
+synthesis on a new machine with the flow of ``58ad035`` and judged by a
+whole ``signoff run --record``; its timing is the sign-off command's. T15 was
+run from synthesis with the flow of ``58ad035`` on the RTL of ``ce08e62``; its
+timing is the flow's after the hold stage with both corners loaded, and its
+DRC count the router's after its first pass, when the session ended. The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.
