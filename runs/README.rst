@@ -32,7 +32,7 @@ T12   aphidel_hs    whole sign-off   +0.4    0         -55.1     0        266   
 T13   aphidel_hs    detailed route   -47.2   -4,118    -20.0     0        3,243  --         ``t13-top-slew-repair.rst``
 T14   aphidel_hs    sign-off checks  +0.003  0         -19.5     0        872    11,757     ``t14-top-spread.rst``
 P9    tag_bank      whole sign-off   +55.8   0         +11.2     0        0      --         ``t15-top-grid.rst``
-T15   aphidel_hs    detailed route   -47.1   -2,078    -21.1     0        19,307 --         ``t15-top-grid.rst``
+T15   aphidel_hs    final, 3 passes  -47.1   -2,078    -21.1     0        868    --             ``t15-top-grid.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -66,5 +66,5 @@ synthesis on a new machine with the flow of ``58ad035`` and judged by a
 whole ``signoff run --record``; its timing is the sign-off command's. T15 was
 run from synthesis with the flow of ``58ad035`` on the RTL of ``ce08e62``; its
 timing is the flow's after the hold stage with both corners loaded, and its
-DRC count the router's after its first pass, when the session ended. The T5 figures are before
+DRC count the router's after its third pass; it has no sign-off run. The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.

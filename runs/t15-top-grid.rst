@@ -48,8 +48,9 @@ ten for detailed routing:
   sessions again stop at pins whose setup room at SS is below 40 ps.
 * After the hold stage's reroute and slew repair, both corners loaded:
   setup -47.06 ps (T14: -89.5 ps), hold -21.12 ps (T14: -21.4 ps).
-* Detailed routing's first pass left 19,307 violations (T14: 19,044). The
-  session stopped during the second pass.
+* Detailed routing, bounded at three passes, left 19,307, 1,887 and 868
+  violations (T14: 19,044, 1,828 and 872). The flow then went on to its
+  GDS.
 
 P9: the partition again
 -----------------------
