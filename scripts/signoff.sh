@@ -32,9 +32,10 @@ run_step() {
 run_step build_tag_bank make tag_bank-final tag_bank-abstract
 run_step build_aphidel_hs make aphidel_hs-final
 
-# Sign-off command, each level whole
-run_step signoff_tag_bank signoff run signoff/tag_bank.toml
-run_step signoff_aphidel_hs signoff run signoff/aphidel_hs.toml
+# Sign-off command, each level whole. SIGNOFF_ARGS adds options to both runs, such as
+# '--record -j 10' for a run whose figures are to be written to runs/signoff.csv.
+run_step signoff_tag_bank signoff run signoff/tag_bank.toml ${SIGNOFF_ARGS:-}
+run_step signoff_aphidel_hs signoff run signoff/aphidel_hs.toml ${SIGNOFF_ARGS:-}
 
 # Own checks
 run_step xcheck_reset scripts/xcheck_reset.sh

@@ -103,8 +103,10 @@ PREVIOUS_aphidel_hs_detail-route = hold
 # its GDS within a session. T13's passes took 40, 47 and 30 minutes and left 23,954, 3,922 and 3,243
 # violations: the third took away only a sixth, most of what is left sits in one square of the head
 # that placement and the entry-clock trees crowd, and more passes would not end in a session. Ten
-# threads; the router peaks at 34 GB, so nothing else heavy runs beside it.
-ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=2
+# threads; the router peaks at 34 GB, so nothing else heavy runs beside it. On the faster machine of
+# run T15 the three passes took about an hour and left 868 violations, so the bound is five passes
+# (iterations 0 to 4) from run T16: the later passes work only around what is left.
+ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=4
 THREADS_aphidel_hs_detail-route = 10
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
