@@ -122,6 +122,19 @@ if {[catch {
   }
 
   read_sdc $sdc
+  # The functional SDC cuts the paths to the partitions' scan inputs with -to their pins, which are
+  # endpoints where the partition is its timing view. Linked flat, those pins are hierarchical and
+  # the paths end at the first scan flop's SI inside, which -to does not reach, so the same cut is
+  # made through the pins. Its reason is the SDC's (chains across the spine): with scan_en held at 0
+  # no partition's scan_in is captured.
+  if {$mode eq "func"} {
+    set chain_pins [get_pins -quiet u_bank*/scan_in*]
+    if {[llength $chain_pins] == 0} {
+      error "no partition scan input pins u_bank*/scan_in* to cut"
+    }
+    set_false_path -through $chain_pins
+    puts "func: [llength $chain_pins] partition scan input pins cut, as the SDC cuts them"
+  }
   if {$parasitics ne "none"} {
     set_propagated_clock [all_clocks]
   }

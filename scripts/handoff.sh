@@ -21,6 +21,7 @@ cp "$top/results/6_final.v" "$out/netlist/aphidel_hs.v"
 cp "$bank/results/6_final.v" "$out/netlist/tag_bank.v"
 cp "$top/results/6_final.spef" "$out/spef/aphidel_hs.spef"
 cp "$bank/results/6_final.spef" "$out/spef/tag_bank.spef"
-cp constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc "$out/sdc/"
+# Each mode's SDC sources the common aphidel_hs.sdc from its own folder, so all three go together.
+cp constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc "$out/sdc/"
 
 ls -lR "$out"
