@@ -33,6 +33,8 @@ T13   aphidel_hs    detailed route   -47.2   -4,118    -20.0     0        3,243 
 T14   aphidel_hs    sign-off checks  +0.003  0         -19.5     0        872    11,757     ``t14-top-spread.rst``
 P9    tag_bank      whole sign-off   +55.8   0         +11.2     0        0      --         ``t15-top-grid.rst``
 T15   aphidel_hs    final, 3 passes  -47.1   -2,078    -21.1     0        868    --             ``t15-top-grid.rst``
+P10   tag_bank      whole sign-off   +55.8   0         +11.2     0        0      --         ``t16-top-clean-route.rst``
+T16   aphidel_hs    whole sign-off   +0.4    0         -16.6     0        0      11,631     ``t16-top-clean-route.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -66,5 +68,12 @@ synthesis on a new machine with the flow of ``58ad035`` and judged by a
 whole ``signoff run --record``; its timing is the sign-off command's. T15 was
 run from synthesis with the flow of ``58ad035`` on the RTL of ``ce08e62``; its
 timing is the flow's after the hold stage with both corners loaded, and its
-DRC count the router's after its third pass; it has no sign-off run. The T5 figures are before
+DRC count the router's after its third pass; it has no sign-off run. P10 rebuilt
+the partition again with the flow of ``c292868`` and was judged whole, with
+``--record``, by ``make signoff``. T16 was run from synthesis by ``make
+signoff`` with the flow of ``c292868`` on the RTL of ``ce08e62``; its timing
+is the sign-off command's whole run with ``--record`` (setup at SS in the
+functional mode, hold the worst over both modes and all corners, here FF),
+and its DRC count is the router's after its fifth pass (the deck's sample
+found none either). The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.
