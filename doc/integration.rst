@@ -170,8 +170,11 @@ LEF          abstract of ``aphidel_hs``: outline, pins, routing obstructions
              on M1 to M7, supply pins on M9
 Liberty      timing model of the ports of ``aphidel_hs`` at SS, TT and FF
 Netlist      Verilog of both levels, with scan chains and clock tree
-SPEF         parasitics of each level at each corner
-SDC          constraints of ``aphidel_hs`` for ``func`` and ``shift``
+SPEF         parasitics of each level, one extraction that serves every
+             corner (the kit has one set of RC rules for the slow and the
+             fast corner)
+SDC          constraints of ``aphidel_hs`` for ``func`` and ``shift``, each
+             sourcing the common ``aphidel_hs.sdc`` beside it
 ===========  =============================================================
 
 Known limits

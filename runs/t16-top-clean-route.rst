@@ -57,6 +57,11 @@ passed:
   This is the first sign-off figure of the grid of ``58ad035``; it matches
   the grid trial's 1.73%.
 
+With those four rows removed, a second whole run on the same layout
+(``signoff run signoff/aphidel_hs.toml -j 12``, without ``--record``, 34
+minutes) gave SIGNOFF OPEN: 28 checks passed, slack and electrical open,
+record passed (its 21 items match the figures the first run wrote).
+
 What is open:
 
 * slack: setup met in every mode and corner, by +0.4 ps at SS (func, from
