@@ -57,22 +57,34 @@ Check                          Passed on
 =============================  ==============================================
 flow check                     the partition's global placement in CI
 floorplan check                P6 final partition (14 checks), T4 placed top
-                               (17 checks), T14 final top (17 checks)
-SLVT check                     P6 (1.6%), T4 (2.8%), T14 final (2.8%)
-four-state check               the RTL (666 cycles, no unknown control output)
+                               (17 checks), T14 and T16 final top (17 checks)
+SLVT check                     P6 (1.6%), T4 (2.8%), T14 final (2.8%), T16
+                               final (2.9%)
+four-state check               the RTL (666 cycles, no unknown control output;
+                               668 cycles in ``make signoff`` of T16)
 scan shift simulation          the placed partition (4 chains of 653 or 654
                                flops); the top's final netlist of run T14,
                                linked with the partition's final netlist (32
                                chains of 1,084 to 1,086 flops, each from its
                                port through a partition's chain and the top's
-                               flops, 34,730 scan flops, 2,102 bits checked)
-flat timing                    not yet: on run T14 it reads setup -91.1 ps at
-                               SS (func) and hold -19.5 ps at FF in both
-                               modes (``signoff/pending``); shift at SS
-                               passes. Until commit ``da47b78`` it read every
+                               flops, 34,730 scan flops, 2,102 bits checked);
+                               T16's final netlists in ``make signoff`` (the
+                               partition's 4 chains with 261 bits, the top's 32 chains with
+                               2,102 bits, 0 wrong)
+flat timing                    shift at SS on T16 (setup +60.8 ps, hold +2.0
+                               ps); not yet in the other three runs: func setup
+                               -44.5 ps at SS and hold -16.6 ps at FF in both
+                               modes on T16 (``signoff/pending``), after
+                               ``03fb247`` cut the functional paths to the
+                               partitions' scan inputs through their pins as
+                               the SDC cuts them. On run T14 it had read
+                               setup -91.1 ps at SS (func) and hold -19.5 ps
+                               at FF in both modes; shift at SS passed.
+                               Until commit ``da47b78`` it read every
                                SPEF with ``-corner``, which kept only the last
                                file's parasitics; its T12 figures from before
                                that were without parasitics and are void
-summed IR drop                 not yet: partition 3.33 mV (P8) and top 40.86
-                               mV (T14) add to 7.01% of 0.63 V, against 3%
+summed IR drop                 partition 3.33 mV (P10) and top 12.14 mV (T16)
+                               add to 15.48 mV, 2.46% of 0.63 V (at most 3%);
+                               on T14 the two added to 7.01%
 =============================  ==============================================
