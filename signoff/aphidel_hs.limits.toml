@@ -112,3 +112,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 4.95
 max = 5.05
+
+# Outline at RTL freeze: two rows of partitions at 52% starting utilization,
+# the spine between them and the head, 920 x 184 um
+[[goal]]
+figure = "die_area_um2"
+min = 169200
+max = 169300

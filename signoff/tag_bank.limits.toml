@@ -39,3 +39,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 52% starting utilization, 179.28 x 86 um
+[[goal]]
+figure = "die_area_um2"
+min = 15400
+max = 15430
