@@ -20,22 +20,24 @@ sdc = ["constraints/tag_bank_shift.sdc"]
 name = "fakeram_256x64"
 
 # Spine budget: the top has 700 ps of each cycle between its flops and the
-# partition's pins, so the partition keeps 300 ps on each side
+# partition's pins, so the partition keeps 300 ps on each side. The top
+# guarantees that no input changes sooner than 50 ps after the clock, and each
+# output drives up to 170 um of spine (48 fF).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.05, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
+load_ff = 48
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.05, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
+load_ff = 48
 
 [[inserted]]
 hold = { scan_en = 0 }
