@@ -2,6 +2,7 @@
 source $::env(LEVEL_DIR)/gate_delay.tcl
 source $::env(LEVEL_DIR)/spine_clock.tcl
 detailed_placement
+source $::env(LEVEL_DIR)/scan_order.tcl
 
 # Port budgets after the tree
 # The port delays count from the registers' mean clock arrival, which exists only now, so the SDC is

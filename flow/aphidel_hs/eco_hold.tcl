@@ -24,15 +24,21 @@ foreach lib $::env(${corner}_LIB_FILES) {
   read_liberty $lib
 }
 set routed [expr {$database eq "6_1_eco.odb"}]
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   read_spef $::env(OBJECTS_DIR)/5_route.spef
 } else {
-  # Clock wires as the flow estimates them after the tree (cts.tcl). With the platform's 51 ohm/um
-  # for clock wires, against 19 on M5 where the tree runs, the fast session found 6,469 pins below
-  # the margin on run T12's database and added 8,011 buffers; on T8's, with M5's estimate, 370 pins
-  # had been below it.
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  # Global-route parasitics
+  # With placement parasitics and clock wires estimated on M5 (run T16), the routed layout read up to
+  # 29 ps less hold slack at FF on scan inputs than this session did, where the two flops hang on
+  # different clock leaves whose routed wires are longer than estimated (u_mesh_egress.queue[7][7]:
+  # +12.5 ps here, -16.6 ps at sign-off). Global routing sees those wires: -31.5 ps on the same pin.
+  # The placer's state must exist before global routing: with global-route parasitics, insert_buffer
+  # legalizes each new buffer and without it stops on a division by zero.
+  detailed_placement
+  source $::env(LEVEL_DIR)/global_route_pre.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_$mode.sdc
@@ -45,7 +51,7 @@ if {$mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 if {!$routed} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
 puts "ECO: hold at $corner in $mode mode before repair"
 report_worst_slack -max
@@ -92,9 +98,39 @@ if {$corner eq "SLOW" && $mode eq "func"} {
   set added_here {}
 }
 
+# Margins
+# On the routed database the extracted parasitics are sign-off's, and every pin gets ECO_HOLD_MARGIN.
+# Before detailed routing the margins come from run T16, where sign-off's FF hold slack was set
+# against this session's on the same layout, by class of pin. Scan inputs whose chain neighbour hangs
+# on the same clock leaf never came below 10.7 ps at sign-off and lost at most 6.9 ps to it, and other
+# register pins at most 11.6 ps (none failed at 5). Scan inputs from another leaf lost up to 17 ps
+# (1% beyond 11.8 ps); with a 15 ps margin 2 of T16's 183 misses among them would have been left. The
+# spine trunk to the partitions came out 22 ps slower after routing than global routing estimated
+# (435 against 413 ps at u_bank0's clock at FF), which its pins' margin covers.
+proc pin_margin {name path} {
+  if {$::routed} {
+    return $::env(ECO_HOLD_MARGIN)
+  }
+  set pin [get_pins $name]
+  set inst [$pin instance]
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+    return 30
+  }
+  if {[string match */SI $name]} {
+    set start [get_property $path startpoint]
+    set launch [get_nets -quiet -of_objects $start]
+    set capture [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $inst]/CLK]]
+    if {[get_full_name $launch] ne [get_full_name $capture]} {
+      return 15
+    }
+  }
+  return $::env(ECO_HOLD_MARGIN)
+}
+
 source $::env(PROJECT_DIR)/flow/common/hold_fix.tcl
 set prefix [expr {$routed ? "hold_eco" : "hold_grt"}]_[string tolower $corner][expr {$mode eq "shift" ? "_shift" : ""}]
-set added [fix_hold BUFx2_ASAP7_75t_R $::env(ECO_HOLD_MARGIN) 8 $prefix allow_buffer]
+set largest [expr {$routed ? $::env(ECO_HOLD_MARGIN) : 30}]
+set added [fix_hold BUFx2_ASAP7_75t_R $largest 8 $prefix allow_buffer pin_margin]
 set total 0
 foreach count [dict values $added] {
   incr total $count

@@ -1,6 +1,8 @@
 # Repair on the routed database, routing
-# Legalizes the hold buffers, takes the wires off every net of a cell that was added, resized or
-# moved, and routes those nets again, incrementally.
+# Legalizes the hold buffers with every routed cell locked, so that only the new cells move, takes the
+# wires off every net of a cell that was added, resized or moved, and routes those nets again,
+# incrementally. Run T17 legalized with the cells free: 1,192 buffers moved their neighbours too, 3,826
+# nets were routed again, and 4,488 violations were left after the router's first pass.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -38,7 +40,18 @@ if {[eco_unchanged $before]} {
 
 remove_fillers
 global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 4]
+  }
+}
 
 # Nets to route again
 set touched {}
@@ -48,7 +61,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr added
-  } elseif {[dict get $before $name] eq $place} {
+  } elseif {[lrange [dict get $before $name] 0 3] eq $place} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -69,6 +82,15 @@ puts "ECO: $added cells added, [dict size $touched] nets to route again ($destro
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Routing check
+# As after the main detailed routing, a layout with violations left does not go on.
+set file [open $::env(REPORTS_DIR)/6_1_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$violations > 0} {
+  error "ECO: detailed routing left $violations violations ($::env(REPORTS_DIR)/6_1_eco_drc.rpt)"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 if {![design_is_routed]} {

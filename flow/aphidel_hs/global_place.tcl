@@ -21,4 +21,29 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 909 "$buffers port buffers joined the head."
 
+# Partition input buffers
+# Each partition's timing view holds at one input slew, and the spine's last repeater can leave a
+# slow edge at the pin (176 ps at u_bank7's req_busy[2] in run T16, where the view assumed none). A
+# buffer beside every input pin but the clock gives the pin the sharp edge that the view's 25 ps
+# limit asks for. The repair may neither resize nor remove them.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set name [string map {[ _ ] ""} [$inst getName]_[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list [get_full_name $pin]] -location [list $x $y] \
+      -buffer_name pin_buffer_$name -net_name pin_net_$name
+  }
+}
+set pin_buffers [get_cells pin_buffer_*]
+set_dont_touch $pin_buffers
+utl::info FLW 910 "[llength $pin_buffers] partition input pins buffered."
+
 source $::env(LEVEL_DIR)/scan.tcl

@@ -64,7 +64,7 @@ PREVIOUS_aphidel_hs_cts = place
 TARGETS_aphidel_hs_cts = do-4_1_cts do-4_cts
 INPUTS_aphidel_hs_cts = flow/aphidel_hs/config.mk flow/aphidel_hs/clock.tcl flow/aphidel_hs/cts.tcl \
 	flow/aphidel_hs/gate_delay.tcl flow/aphidel_hs/spine_clock.tcl flow/aphidel_hs/gate_hold.tcl \
-	constraints/aphidel_hs.sdc
+	flow/aphidel_hs/scan_order.tcl constraints/aphidel_hs.sdc
 
 # aphidel_hs global route
 # Its database is kept as 5_1_grt_repaired.odb, since the hold stage writes 5_1_grt.odb again.
@@ -79,9 +79,10 @@ INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/globa
 
 # aphidel_hs hold before detailed routing
 # Hold buffers at SS and at FF, each corner in a session of its own with the sign-off SDC and
-# placement parasitics (eco_hold.tcl), in the functional mode and then in shift mode, then global
-# routing again, slew repair and global routing
-# once more (hold_route.tcl), so that detailed routing routes the buffers with everything else. On the routed database, incremental
+# global-route parasitics (eco_hold.tcl), with margins by class of pin that run T16's sign-off
+# calibrated, in the functional mode and then in shift mode, then global routing again, slew repair
+# and global routing once more (hold_route.tcl), so that detailed routing routes the buffers with
+# everything else. On the routed database, incremental
 # detailed routing of five buffers in the partition took 20 minutes a pass on four threads and
 # came back with 112 violations after its first, so hold is mended ahead of it.
 RESULT_aphidel_hs_hold = build/aphidel_hs/results/5_1_grt.odb
@@ -105,26 +106,30 @@ PREVIOUS_aphidel_hs_detail-route = hold
 # that placement and the entry-clock trees crowd, and more passes would not end in a session. Ten
 # threads; the router peaks at 34 GB, so nothing else heavy runs beside it. On the faster machine of
 # run T15 the three passes took about an hour and left 868 violations, so the bound is five passes
-# (iterations 0 to 4) from run T16: the later passes work only around what is left.
+# (iterations 0 to 4) from run T16: the later passes work only around what is left. A run that
+# ends its last pass with violations left fails here (do-route-check).
 ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=4
 THREADS_aphidel_hs_detail-route = 10
-TARGETS_aphidel_hs_detail-route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+TARGETS_aphidel_hs_detail-route = do-5_2_route do-route-check do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 
 # aphidel_hs repair on the routed database
-# Setup by Vt swaps with both corners (eco.tcl), which move no wire. Hold is mended before detailed
-# routing (the hold stage). The hold sessions on the routed database (eco_hold.tcl at SLOW and
-# FAST) are left out of the list while detailed routing stops early: any buffer they add sends
-# eco_route.tcl into a detailed route of the whole die with the early passes' violations still in
-# it, which takes hours. eco_route.tcl then keeps the routing as it stands.
+# Setup by Vt swaps at the slow corner (eco.tcl), which move no wire, then hold at SS and FF in both
+# modes, one corner a session with the extracted parasitics (eco_hold.tcl), by the few buffers that
+# the margins of the hold stage leave to it. eco_route.tcl legalizes the new buffers with every
+# other cell locked and routes their nets again; with no buffer added the routing stands.
 RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
-ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=5 ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco.tcl \
+ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=2 ECO_SETUP_RESERVE=15 ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco.tcl \
+	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
+	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW_SHIFT $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST_SHIFT \
 	$(CURDIR)/flow/aphidel_hs/eco_route.tcl'
+THREADS_aphidel_hs_eco = 10
 INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \
-	flow/aphidel_hs/eco_route.tcl flow/common/eco_load.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
-	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk
+	flow/aphidel_hs/eco_route.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
+	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk \
+	constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
 
 # aphidel_hs final database, extraction, netlist and GDS
 RESULT_aphidel_hs_final = build/aphidel_hs/results/6_final.gds

@@ -25,3 +25,20 @@ do-hold:
 	cp $(RESULTS_DIR)/5_1_grt_repaired.odb $(RESULTS_DIR)/5_1_hold.odb
 	cp $(RESULTS_DIR)/5_1_grt_repaired.sdc $(RESULTS_DIR)/5_1_grt.sdc
 	$(call run_sessions,$(HOLD_TCL),5_1_hold)
+
+# Routing check
+# Detailed routing is bounded at the top (DETAILED_ROUTE_END_ITERATION). A run that stops at its
+# bound with violations left must not go on to be signed off as final, so its database is set aside
+# as ROUTE_CHECK_DB_unfinished.odb and the stage fails. ROUTE_CHECK_LOG names the router's log.
+ROUTE_CHECK_LOG ?= 5_2_route.log
+ROUTE_CHECK_DB ?= 5_2_route
+
+.PHONY: do-route-check
+do-route-check:
+	@count=$$(grep -o 'Number of violations = [0-9]*' $(LOG_DIR)/$(ROUTE_CHECK_LOG) | tail -1 | grep -o '[0-9]*$$'); \
+	if [ -z "$$count" ] || [ "$$count" -ne 0 ]; then \
+		echo "route check: FAIL, detailed routing left $${count:-an unknown number of} violations ($(LOG_DIR)/$(ROUTE_CHECK_LOG))"; \
+		mv $(RESULTS_DIR)/$(ROUTE_CHECK_DB).odb $(RESULTS_DIR)/$(ROUTE_CHECK_DB)_unfinished.odb; \
+		exit 1; \
+	fi; \
+	echo "route check: detailed routing ended with no violation ($(LOG_DIR)/$(ROUTE_CHECK_LOG))"

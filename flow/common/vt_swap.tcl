@@ -33,12 +33,13 @@ proc swap_paths {paths order {setup_floor ""}} {
   return $swapped
 }
 
-# Swaps along the failing paths of one kind (max or min) for at most ten rounds, until none fails or
-# a round swaps nothing, and returns the number of cells swapped.
-proc swap_until_met {delay order {setup_floor ""}} {
+# Swaps along the paths of one kind (max or min) whose slack is below the target (0 unless given) for
+# at most ten rounds, until none is left or a round swaps nothing, and returns the number of cells
+# swapped.
+proc swap_until_met {delay order {setup_floor ""} {target 0}} {
   set swaps 0
   for {set round 0} {$round < 10} {incr round} {
-    set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 200 -endpoint_path_count 1]
     if {![llength $paths]} break
     set count [swap_paths $paths $order $setup_floor]
     incr swaps $count

@@ -61,7 +61,7 @@ INPUTS_tag_bank_global-route = flow/tag_bank/config.mk
 # tag_bank detailed route
 RESULT_tag_bank_detail-route = build/tag_bank/results/5_2_route.odb
 PREVIOUS_tag_bank_detail-route = global-route
-TARGETS_tag_bank_detail-route = do-5_2_route
+TARGETS_tag_bank_detail-route = do-5_2_route do-route-check
 INPUTS_tag_bank_detail-route = flow/tag_bank/config.mk
 
 # tag_bank filler cells
