@@ -60,7 +60,8 @@
       "+test=errors",
       "+test=registers",
       "+test=random",
-      "+test=random_hot"
+      "+test=random_hot",
+      "+test=ecc_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,8 +16,10 @@ sdc = ["constraints/aphidel_hs_func.sdc"]
 name = "shift"
 sdc = ["constraints/aphidel_hs_shift.sdc"]
 
+# The bench's own model of the SRAM, through which it places bit errors in stored words
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "tag_bank"

@@ -16,8 +16,10 @@ sdc = ["constraints/tag_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/tag_bank_shift.sdc"]
 
+# The bench's own model of the SRAM, through which it places bit errors in stored words
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
 
 # Spine budget: the top has 700 ps of each cycle between its flops and the
 # partition's pins, so the partition keeps 300 ps on each side. The top

@@ -127,6 +127,7 @@ module aphidel_hs_tb;
     int beat_delay;
     int beat_gap;
     bit hold_second_beat;
+    logic [1:0] fault;
     int beats_accepted;
     bit commanded;
     longint command_cycle;
@@ -159,6 +160,7 @@ module aphidel_hs_tb;
       beat_gap = 0;
       not_before = 0;
       first_beat_cycle = -1;
+      fault = 2'd0;
       data = pattern_line({32'(serial_number), request_addr[31:0]});
     endfunction
   endclass
@@ -239,6 +241,7 @@ module aphidel_hs_tb;
   longint last_progress = 0;
 
   // Reset tracking
+  bit reset_pulse = 1'b0;
   bit core_in_reset = 1'b0;
   bit released_once = 1'b0;
   longint reset_cycle = 0;
@@ -616,8 +619,11 @@ module aphidel_hs_tb;
     return worst;
   endfunction
 
-  function automatic void ecc_written(int key, int way);
-    if (inject_pending == 1 || inject_pending == 2) begin
+  // A fault placed in the tag array takes the place of ECC_INJECT for its own write
+  function automatic void ecc_written(int key, int way, logic [1:0] fault = 2'd0);
+    if (fault != 2'd0) begin
+      ecc_state[key * 8 + way] = fault;
+    end else if (inject_pending == 1 || inject_pending == 2) begin
       ecc_state[key * 8 + way] = 2'(inject_pending);
     end else if (ecc_state.exists(key * 8 + way)) begin
       ecc_state.delete(key * 8 + way);
@@ -777,7 +783,7 @@ module aphidel_hs_tb;
 
     // Model update
     if (r.is_write || !(outcome.hit && outcome.line_valid)) begin
-      ecc_written(key, int'(way));
+      ecc_written(key, int'(way), r.fault);
     end
     inject_pending = 0;
     tags.update(bank, set, way, tag, line, r.is_write, outcome.hit);
@@ -1742,7 +1748,9 @@ module aphidel_hs_tb;
     cycle++;
 
     // Resets
-    if (!rst_n && !core_in_reset) begin
+    if (reset_pulse) begin
+      // A pulse that no reset stage samples, checked by its own case
+    end else if (!rst_n && !core_in_reset) begin
       core_reset_asserted();
     end else if (!rst_n && core_in_reset && release_cycle >= 0) begin
       core_reset_asserted();
@@ -1757,7 +1765,9 @@ module aphidel_hs_tb;
       cfg_release_watch = rst_n && !core_in_reset;
       cfg_release_rose = 1'b0;
     end
-    check_reset_outputs();
+    if (!reset_pulse) begin
+      check_reset_outputs();
+    end
     check_cfg_release();
     track_ready();
 
@@ -2416,6 +2426,32 @@ module aphidel_hs_tb;
     end
     if (writes_dropped_by_flush != 1) begin
       fail($sformatf("%0d WRITEs waiting for beats were dropped by a FLUSH", writes_dropped_by_flush));
+    end
+    random_traffic(100, 0);
+    wait_idle();
+
+    // In test mode the synchronizers pass rst_n through, and every core reset stage samples it at a
+    // rising edge of clk. A pulse between two rising edges must reset nothing, so the slice stays
+    // ready and keeps its tags. A stage on the falling edge, such as a bank's reset copy, would see
+    // the pulse and start a sweep of its bank.
+    test_mode = 1'b1;
+    step(2);
+    skew(0.25);
+    reset_pulse = 1'b1;
+    rst_n = 1'b0;
+    skew(0.5);
+    rst_n = 1'b1;
+    step(4);
+    reset_pulse = 1'b0;
+    test_mode = 1'b0;
+    for (int k = 0; k < 300; k++) begin
+      @(negedge clk);
+      if (!mesh_req_ready) begin
+        fail($sformatf("mesh_req_ready fell %0d cycles after a test-mode pulse of rst_n between rising edges", k));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      void'(send_read(address_of(stale_tags[k], 6, 'hD0, 2)));
     end
     random_traffic(100, 0);
     wait_idle();
@@ -3253,6 +3289,170 @@ module aphidel_hs_tb;
     check_counters();
   endtask
 
+  // SEC-DED code of a tag entry
+  // Word bit j below 57 is data bit j, bits 57 to 62 are check[5:0] at positions 1 to 32, and
+  // bit 63 is the overall parity, given position 0 here.
+  function automatic int code_position(int word_bit);
+    int count;
+    if (word_bit == 63) begin
+      return 0;
+    end
+    if (word_bit >= 57) begin
+      return 1 << (word_bit - 57);
+    end
+    count = 0;
+    for (int position = 3; position < 64; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (count == word_bit) begin
+          return position;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int word_bit_at(int position);
+    for (int j = 0; j < 64; j++) begin
+      if (code_position(j) == position) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] entry_word(logic [21:0] tag, logic [15:0] valid, logic [15:0] dirty,
+                                             logic [2:0] owner);
+    logic [63:0] word;
+    word = {7'b0, owner, dirty, valid, tag};
+    for (int j = 0; j < 57; j++) begin
+      int position;
+      position = code_position(j);
+      for (int i = 0; i < 6; i++) begin
+        if (position[i]) begin
+          word[57 + i] ^= word[j];
+        end
+      end
+    end
+    word[63] = ^word[62:0];
+    return word;
+  endfunction
+
+  // Faults in the tag arrays
+  localparam logic [7:0] SWEEP_SET = 8'h80;
+  logic [21:0] sweep_tag [8][8];
+
+  // The write of one line stores the way's new entry with the mask applied. A way emptied by
+  // TAGERR gets a new sector, which the victim rule must put there as the set's only free way.
+  task automatic write_fault(int bank, int way, int line, logic [63:0] mask);
+    logic [7:0] set;
+    logic [15:0] line_bit;
+    logic [15:0] valid;
+    logic [15:0] dirty;
+    mesh_request w;
+    set = SWEEP_SET + 8'(way);
+    line_bit = 16'b1 << line;
+    if (tags.valid[bank][set][way] != 16'b0) begin
+      valid = tags.valid[bank][set][way] | line_bit;
+      dirty = tags.dirty[bank][set][way] | line_bit;
+    end else begin
+      sweep_tag[bank][way] = fresh_tag();
+      valid = line_bit;
+      dirty = line_bit;
+    end
+    w = new_request(OP_WRITE, address_of(sweep_tag[bank][way], bank, int'(set), line));
+    if (mask != '0) begin
+      w.fault = ($countones(mask) == 1) ? 2'd1 : 2'd2;
+      tag_array_faults::arm(set, entry_word(sweep_tag[bank][way], valid, dirty, 3'(way) ^ slice_id), mask);
+    end
+    wait_queue(2);
+    void'(send(w));
+  endtask
+
+  // Every single and double flip of an entry in every way of every bank. Each round writes one
+  // entry with the round's mask in each of the 64 arrays, then reads the same line. Singles must be
+  // corrected: the read hits its way with the line valid and the owner's die, and the next round's
+  // write stores what the decoder made of the word, so a wrong correction turns into a double
+  // error there. Doubles (overall parity and one other position, each nonzero syndrome) must give
+  // TAGERR. Line l takes the rounds of valid[l] and dirty[l], so the read looks at the flipped bit.
+  task automatic run_ecc_sweep();
+    int line;
+    logic [63:0] mask;
+    slice_id = 3'd5;
+    set_round_trip(12, 12);
+    if (entry_word(22'd0, 16'd0, 16'd0, 3'd3) != 64'h06C0_0000_0000_0000) begin
+      fail("the reset entry of way 0 on slice 3 does not encode as 06C0_0000_0000_0000");
+    end
+    power_on();
+    if (tag_array_faults::arrays != 64) begin
+      fail($sformatf("%0d tag arrays use the model with word faults, expected 64", tag_array_faults::arrays));
+    end
+
+    // Eight sectors in each set
+    for (int way = 0; way < 8; way++) begin
+      for (int n = 0; n < 8; n++) begin
+        for (int k = 0; k < 8; k++) begin
+          wait_queue(2);
+          void'(send_write(address_of(fresh_tag(), bank_order[k], int'(SWEEP_SET) + way, n)));
+        end
+      end
+    end
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        sweep_tag[bank][way] = tags.tag[bank][SWEEP_SET + 8'(way)][way];
+      end
+    end
+
+    // Rounds
+    for (int round = 0; round < 127; round++) begin
+      if (round < 64) begin
+        mask = 64'b1 << round;
+      end else begin
+        mask = (64'b1 << 63) | (64'b1 << word_bit_at(round - 63));
+      end
+      if (round >= 22 && round < 38) begin
+        line = round - 22;
+      end else if (round >= 38 && round < 54) begin
+        line = round - 38;
+      end else begin
+        line = round % 16;
+      end
+      for (int n = 0; n < 64; n++) begin
+        write_fault(bank_order[n % 8], n / 8, line, mask);
+      end
+      for (int n = 0; n < 64; n++) begin
+        wait_queue(2);
+        void'(send_read(address_of(sweep_tag[bank_order[n % 8]][n / 8], bank_order[n % 8],
+                                   int'(SWEEP_SET) + n / 8, line)));
+      end
+      wait_idle();
+      if (tag_array_faults::masks.size() != 0) begin
+        fail($sformatf("round %0d: %0d faults were never written, so an entry differs from its encoding",
+                       round, tag_array_faults::masks.size()));
+      end
+      expect_register(REG_ECC_CORRECTED, 32'hFFFF, 32'(expected_corrected),
+                      $sformatf("ECC_CORRECTED after round %0d", round));
+      expect_register(REG_ECC_FATAL, 32'hFFFF, 32'(expected_fatal), $sformatf("ECC_FATAL after round %0d", round));
+    end
+    if (tag_array_faults::placed != 127 * 64) begin
+      fail($sformatf("%0d faults placed, expected %0d", tag_array_faults::placed, 127 * 64));
+    end
+    $display("%0d faults placed, %0d lookups corrected, %0d TAGERR", tag_array_faults::placed,
+             expected_corrected, expected_fatal);
+
+    // Clean entries in the emptied ways
+    for (int n = 0; n < 64; n++) begin
+      write_fault(bank_order[n % 8], n / 8, 9, '0);
+    end
+    for (int n = 0; n < 64; n++) begin
+      wait_queue(2);
+      void'(send_read(address_of(sweep_tag[bank_order[n % 8]][n / 8], bank_order[n % 8],
+                                 int'(SWEEP_SET) + n / 8, 9)));
+    end
+    wait_idle();
+  endtask
+
   // Register map
   task automatic run_registers();
     logic [31:0] value;
@@ -3465,6 +3665,10 @@ module aphidel_hs_tb;
       "registers": begin
         max_cycles = 10000;
         run_registers();
+      end
+      "ecc_sweep": begin
+        max_cycles = 80000;
+        run_ecc_sweep();
       end
       "random": begin
         max_cycles = 30000;

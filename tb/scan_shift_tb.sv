@@ -1,4 +1,4 @@
-// Scan shift through every chain of a placed netlist, at 100 MHz with scan_en high
+// Scan shift through every chain of a placed netlist at 100 MHz, after one capture edge
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -7,7 +7,7 @@ module scan_shift_tb;
   localparam int EXTRA = 64;
 
   logic              clk = 1'b0;
-  logic              scan_en = 1'b1;
+  logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -22,6 +22,41 @@ module scan_shift_tb;
   );
 
   always #5 clk = !clk;
+
+  // Scan enable timing
+  // The flow times scan_en as a multicycle path of one shift period (ten 1 ns cycles) from the
+  // rising edge before a change, with the change inside the 3 ns input budget after that edge.
+  // Every change must therefore come at most 3 ns after a rising edge of clk, and the next rising
+  // edge no sooner than 10 ns after that one.
+  localparam realtime SCAN_EN_BUDGET_NS = 3.0;
+  localparam realtime SHIFT_PERIOD_NS = 10.0;
+  realtime last_rise = -1.0;
+  realtime launch = -1.0;
+
+  always @(posedge clk) begin
+    if (launch >= 0.0 && $realtime - launch < SHIFT_PERIOD_NS) begin
+      $display("scan_shift_tb: scan_en changed after the rising edge at %0.3f ns and is captured at %0.3f ns",
+               launch, $realtime);
+      $fatal(1, "scan_en captured sooner than one shift period after its launch");
+    end
+    launch = -1.0;
+    last_rise = $realtime;
+  end
+
+  always @(scan_en) begin
+    if (last_rise < 0.0 || $realtime - last_rise > SCAN_EN_BUDGET_NS) begin
+      $display("scan_shift_tb: scan_en changed at %0.3f ns, more than %0.1f ns after the rising edge at %0.3f ns",
+               $realtime, SCAN_EN_BUDGET_NS, last_rise);
+      $fatal(1, "scan_en changed outside its input budget");
+    end
+    launch = last_rise;
+  end
+
+  // Capture at the first rising edge, then shift from the next one
+  initial begin
+    @(posedge clk);
+    #1 scan_en = 1'b1;
+  end
 
   // Chain lengths and inversions from the netlist, one line "chain length inverted" each
   int length [CHAINS];
@@ -87,6 +122,9 @@ module scan_shift_tb;
       pattern.push_back($urandom);
       scan_in = pattern[n];
     end
+    @(posedge clk);
+    #1 scan_en = 1'b0;
+    @(posedge clk);
     for (int k = 0; k < CHAINS; k++) begin
       $display("scan_shift_tb: chain %0d: %0d flops, %0d bits checked, %0d wrong", k, length[k], checked[k],
                wrong[k]);
