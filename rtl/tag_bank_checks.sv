@@ -8,7 +8,9 @@ module tag_bank_checks (
   input logic rst_q,
   input logic pending_load,
   input logic pending_valid,
-  input logic pending_drain
+  input logic pending_drain,
+  input logic read_valid,
+  input logic read_bypass
 );
   bit reset_seen = 1'b0;
 
@@ -21,6 +23,12 @@ module tag_bank_checks (
   // The top holds back lookups that would load an occupied, non-draining register
   assert property (@(posedge clk) disable iff (rst_q || !reset_seen)
                    !(pending_load && pending_valid && !pending_drain));
+
+  // The pending-write bypass never serves a lookup. The same-set window keeps two lookups of a set
+  // seven cycles apart, by which time the register has drained. The select may still rise in idle
+  // cycles, when the read stage holds an old set number.
+  assert property (@(posedge clk) disable iff (rst_q || !reset_seen)
+                   !(read_valid && read_bypass));
 endmodule
 
 bind tag_bank tag_bank_checks u_checks (
@@ -28,5 +36,7 @@ bind tag_bank tag_bank_checks u_checks (
   .rst_q(rst_q),
   .pending_load(pending_load),
   .pending_valid(pending_valid),
-  .pending_drain(pending_drain)
+  .pending_drain(pending_drain),
+  .read_valid(read_valid),
+  .read_bypass(read_bypass)
 );
