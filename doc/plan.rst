@@ -969,6 +969,27 @@ total of the top's 700              520                    510
 margin                              180                    190
 ==================================  =====================  =====================
 
+Hold and edges at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold on every partition input belongs to the top. The top guarantees that no
+input changes sooner than 50 ps after the clock at the partition's registers,
+at every corner, and buffers its own short paths to meet that. The partition
+therefore adds no hold buffers on its inputs, which would cost setup on the
+paths that cross the whole spine (four of them, 114 ps at SS, sat on one input
+of run T16). In run T16 the inputs of the column next to the head (``u_bank0``
+and ``u_bank4``) arrived 82 ps or more after their clock pin at FF, those of
+the next column 172 ps or more, so only the first column needs the top's
+buffers.
+
+The top drives each partition input from a buffer beside the pin, and each
+partition output drives up to 170 um of spine (48 fF) with an edge of at most
+100 ps. The partition's timing views are single values taken at one input
+edge, so they are written at the edge that the top delivers (25 ps at SS, 12
+ps at TT and 8 ps at FF) and their input pins carry a 25 ps limit, which the
+top's repair and sign-off hold. Written at 0 ps, the T16 views hid 58 ps of a
+partition input path from the top.
+
 If flat timing shows that the spine cannot close, a register stage at the
 middle of the spine is the fallback. It adds one cycle in each direction,
 which brings the forward latency to the limit of 10 cycles and widens the

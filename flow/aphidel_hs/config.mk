@@ -75,6 +75,10 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
+# Hold before detailed routing
+# The hold stage's sessions (rules.mk) read the global-route parasitics that this session writes.
+export HOLD_PARASITICS_TCL = $(LEVEL_DIR)/hold_parasitics.tcl
+
 # Clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl

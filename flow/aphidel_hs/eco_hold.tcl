@@ -24,21 +24,16 @@ foreach lib $::env(${corner}_LIB_FILES) {
   read_liberty $lib
 }
 set routed [expr {$database eq "6_1_eco.odb"}]
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   read_spef $::env(OBJECTS_DIR)/5_route.spef
 } else {
-  # Global-route parasitics
+  # Global-route parasitics (hold_parasitics.tcl)
   # With placement parasitics and clock wires estimated on M5 (run T16), the routed layout read up to
   # 29 ps less hold slack at FF on scan inputs than this session did, where the two flops hang on
   # different clock leaves whose routed wires are longer than estimated (u_mesh_egress.queue[7][7]:
   # +12.5 ps here, -16.6 ps at sign-off). Global routing sees those wires: -31.5 ps on the same pin.
-  # The placer's state must exist before global routing: with global-route parasitics, insert_buffer
-  # legalizes each new buffer and without it stops on a division by zero.
-  detailed_placement
-  source $::env(LEVEL_DIR)/global_route_pre.tcl
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  # Buffers added by an earlier session have no parasitics; they stand on their pins.
+  read_spef $::env(OBJECTS_DIR)/5_1_hold_grt_[string tolower $corner].spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/aphidel_hs_$mode.sdc
@@ -50,22 +45,22 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
-if {!$routed} {
-  estimate_parasitics -global_routing
-}
 puts "ECO: hold at $corner in $mode mode before repair"
 report_worst_slack -max
 report_worst_slack -min
 
 # Setup room
 # A BUFx2 adds at most 30 ps at SS on these short nets; a pin keeps 40 ps of setup slack after its
-# last buffer.
+# last buffer before routing, and 10 ps on the routed database, whose parasitics are sign-off's. With
+# 40 ps there, three input registers of mesh_ingress (skid[56] to skid[58], 56 ps of setup room) kept
+# their hold misses of up to -15 ps at FF on T16's routed database.
+set setup_floor [expr {$routed ? 10 : 40}]
 set setup_file $::env(RESULTS_DIR)/[file rootname $database]_setup_room.txt
 set added_file $::env(RESULTS_DIR)/[file rootname $database]_hold_added.txt
 if {$corner eq "SLOW" && $mode eq "func"} {
   proc allow_buffer {name} {
     set slack [get_property [get_pins $name] slack_max]
-    return [expr {$slack eq "INF" || $slack >= 40}]
+    return [expr {$slack eq "INF" || $slack >= $::setup_floor}]
   }
 } else {
   set room {}
@@ -89,7 +84,7 @@ if {$corner eq "SLOW" && $mode eq "func"} {
     global added_before
     set count [expr {[dict exists $added_here $name] ? [dict get $added_here $name] : 0}]
     incr count [expr {[dict exists $added_before $name] ? [dict get $added_before $name] : 0}]
-    if {$slack - 30 * ($count + 1) < 40} {
+    if {$slack - 30 * ($count + 1) < $::setup_floor} {
       return 0
     }
     dict incr added_here $name

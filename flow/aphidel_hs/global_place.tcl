@@ -25,7 +25,8 @@ utl::info FLW 909 "$buffers port buffers joined the head."
 # Each partition's timing view holds at one input slew, and the spine's last repeater can leave a
 # slow edge at the pin (176 ps at u_bank7's req_busy[2] in run T16, where the view assumed none). A
 # buffer beside every input pin but the clock gives the pin the sharp edge that the view's 25 ps
-# limit asks for. The repair may neither resize nor remove them.
+# limit asks for. They are not kept from the repair: repair_design stops with RSZ-3006 when a load
+# it would buffer is dont_touch (run T18's first start), and the views' limit holds the edge anyway.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -42,8 +43,6 @@ foreach inst [$block getInsts] {
       -buffer_name pin_buffer_$name -net_name pin_net_$name
   }
 }
-set pin_buffers [get_cells pin_buffer_*]
-set_dont_touch $pin_buffers
-utl::info FLW 910 "[llength $pin_buffers] partition input pins buffered."
+utl::info FLW 910 "[llength [get_cells pin_buffer_*]] partition input pins buffered."
 
 source $::env(LEVEL_DIR)/scan.tcl

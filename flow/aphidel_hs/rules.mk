@@ -28,10 +28,12 @@ build/aphidel_hs/stamps/synth.sha256: $(RESULT_tag_bank_abstract)
 RESULT_aphidel_hs_floorplan = build/aphidel_hs/results/2_floorplan.odb
 PREVIOUS_aphidel_hs_floorplan = synth
 TARGETS_aphidel_hs_floorplan = do-floorplan
+# The SDC that synthesis passes on is an input, so that a change of constraints alone redoes the
+# floorplan and placement (run P11 kept P10's placement and its output drivers, sized for 10 fF).
 INPUTS_aphidel_hs_floorplan = flow/aphidel_hs/config.mk flow/aphidel_hs/outline.tcl \
 	flow/aphidel_hs/strip.tcl flow/aphidel_hs/pins.tcl flow/aphidel_hs/partitions.tcl \
 	flow/aphidel_hs/floorplan.tcl flow/aphidel_hs/pdn.tcl flow/aphidel_hs/bumps.tcl \
-	flow/common/dont_use.tcl flow/common/scan_swap.tcl
+	flow/common/dont_use.tcl flow/common/scan_swap.tcl build/aphidel_hs/results/1_synth.sdc
 
 # aphidel_hs global placement and scan stitching
 RESULT_aphidel_hs_global-place = build/aphidel_hs/results/3_3_place_gp.odb
@@ -93,6 +95,7 @@ ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
 	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW_SHIFT $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST_SHIFT \
 	$(CURDIR)/flow/aphidel_hs/hold_route.tcl'
 INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
+	flow/aphidel_hs/hold_parasitics.tcl \
 	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/reroute.tcl flow/aphidel_hs/global_route_pre.tcl \
 	flow/common/orfs_sessions.mk \
 	constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
@@ -114,16 +117,17 @@ TARGETS_aphidel_hs_detail-route = do-5_2_route do-route-check do-5_3_fillcell do
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 
 # aphidel_hs repair on the routed database
-# Setup by Vt swaps at the slow corner (eco.tcl), which move no wire, then hold at SS and FF in both
-# modes, one corner a session with the extracted parasitics (eco_hold.tcl), by the few buffers that
-# the margins of the hold stage leave to it. eco_route.tcl legalizes the new buffers with every
-# other cell locked and routes their nets again; with no buffer added the routing stands.
+# Setup by Vt swaps at the slow corner (eco.tcl), which move no wire, with a reserve for the kit
+# update. The hold sessions on the routed database (eco_hold.tcl at SLOW, FAST, SLOW_SHIFT and
+# FAST_SHIFT, margin 2 ps, one corner a session with the extracted parasitics) and eco_route.tcl,
+# which legalizes their buffers with every other cell locked and routes the touched nets again, are
+# left out of the list: their detailed route starts with a pass over the whole die, which in a trial
+# on T16's database (467 buffers, 840 nets) had done a fifth of that pass after 10 minutes on four
+# threads at 33 GB. With no cell added, eco_route.tcl keeps the routing as it stands.
 RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
 ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=2 ECO_SETUP_RESERVE=15 ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco.tcl \
-	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
-	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW_SHIFT $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST_SHIFT \
 	$(CURDIR)/flow/aphidel_hs/eco_route.tcl'
 THREADS_aphidel_hs_eco = 10
 INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \

@@ -14,7 +14,8 @@ endef
 # Hold before detailed routing
 # The global-route stage keeps its database as 5_1_grt_repaired.odb. HOLD_TCL lists sessions as
 # ECO_TCL does for the repair on the routed database; they work on a copy, 5_1_hold.odb, and the
-# last writes 5_1_grt.odb, which detailed routing reads.
+# last writes 5_1_grt.odb, which detailed routing reads. HOLD_PARASITICS_TCL, where the level sets
+# it, runs first and writes the parasitics that the sessions read.
 .PHONY: do-keep-grt do-hold
 do-keep-grt:
 	cp $(RESULTS_DIR)/5_1_grt.odb $(RESULTS_DIR)/5_1_grt_repaired.odb
@@ -24,7 +25,7 @@ do-hold:
 	mkdir -p $(LOG_DIR)
 	cp $(RESULTS_DIR)/5_1_grt_repaired.odb $(RESULTS_DIR)/5_1_hold.odb
 	cp $(RESULTS_DIR)/5_1_grt_repaired.sdc $(RESULTS_DIR)/5_1_grt.sdc
-	$(call run_sessions,$(HOLD_TCL),5_1_hold)
+	$(call run_sessions,$(HOLD_PARASITICS_TCL) $(HOLD_TCL),5_1_hold)
 
 # Routing check
 # Detailed routing is bounded at the top (DETAILED_ROUTE_END_ITERATION). A run that stops at its

@@ -20,9 +20,11 @@ INPUTS_tag_bank_synth = $(TAG_BANK_RTL:$(CURDIR)/%=%) designs/tag_bank.json \
 RESULT_tag_bank_floorplan = build/tag_bank/results/2_floorplan.odb
 PREVIOUS_tag_bank_floorplan = synth
 TARGETS_tag_bank_floorplan = do-floorplan
+# The SDC that synthesis passes on is an input, so that a change of constraints alone redoes the
+# floorplan and placement (run P11 kept P10's placement and its output drivers, sized for 10 fF).
 INPUTS_tag_bank_floorplan = flow/tag_bank/config.mk flow/tag_bank/floorplan.tcl \
 	flow/tag_bank/pins.tcl flow/tag_bank/macros.tcl flow/tag_bank/pdn.tcl \
-	flow/common/dont_use.tcl flow/common/scan_swap.tcl
+	flow/common/dont_use.tcl flow/common/scan_swap.tcl build/tag_bank/results/1_synth.sdc
 
 # tag_bank global placement and scan stitching
 RESULT_tag_bank_global-place = build/tag_bank/results/3_3_place_gp.odb
