@@ -20,7 +20,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 48 [all_outputs]
-set_max_transition 100 [all_outputs]
+set_max_transition 240 [all_outputs]
 
 # Port budgets
 # The same split as in functional mode, 70% of the period outside the partition and 30% inside.
