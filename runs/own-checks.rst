@@ -45,6 +45,28 @@ the reports kept in ``tests/cases``.
    * - ``make model``
      - five rules broken by hand (``model/README.rst``)
      - each caught
+   * - ``do-route-check`` (``flow/common/orfs_sessions.mk``)
+     - a router log whose last pass left 22 violations, and one with no count
+     - ``route check: FAIL``, the database set aside as ``*_unfinished.odb``
+   * - the chain walk at the end of ``flow/aphidel_hs/scan_order.tcl``
+     - T16's tree with one scan input disconnected after the new order
+     - ``scan order: chain from net ... ends nowhere``, the stage stops
+   * - the input limit of ``flow/common/abstract.tcl``
+     - a view with no signal input pin
+     - ``no input pin found ... to limit``, the session stops
+   * - the testbench's ``ecc_sweep``, ``reset_core`` pulse and the scan bench's
+       ``scan_en`` check
+     - decoders and a reset copy changed by hand, ``scan_en`` moved late or
+       clocked too fast (``tb/plan.rst``)
+     - each fails its run
+   * - the bypass assertion of ``rtl/tag_bank_checks.sv``
+     - a copy with the same-set window cut to ignore its three youngest entries
+     - fires in ``collide`` and ``random_hot``
+   * - the kit-update scripts (``eco/``)
+     - an empty Liberty list, a truncated Liberty file, an AOI-named cell with
+       another function, an unknown layer, a short rules table
+       (``runs/kit-update-estimate.rst``)
+     - each stops with its reason
 
 The flow check failed on a clean checkout's global placement and the SLVT
 check on a copy of the placed partition. The others were run on the same day
