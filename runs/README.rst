@@ -35,6 +35,8 @@ P9    tag_bank      whole sign-off   +55.8   0         +11.2     0        0     
 T15   aphidel_hs    final, 3 passes  -47.1   -2,078    -21.1     0        868    --             ``t15-top-grid.rst``
 P10   tag_bank      whole sign-off   +55.8   0         +11.2     0        0      --         ``t16-top-clean-route.rst``
 T16   aphidel_hs    whole sign-off   +0.4    0         -16.6     0        0      11,631     ``t16-top-clean-route.rst``
+P11   tag_bank      sign-off, failed +52.4   0         +5.1      0        0      --         ``p12-partition-boundary.rst``
+P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``p12-partition-boundary.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -75,5 +77,10 @@ signoff`` with the flow of ``c292868`` on the RTL of ``ce08e62``; its timing
 is the sign-off command's whole run with ``--record`` (setup at SS in the
 functional mode, hold the worst over both modes and all corners, here FF),
 and its DRC count is the router's after its fifth pass (the deck's sample
-found none either). The T5 figures are before
+found none either). P11 changed the partition's boundary constraints and
+views with the flow of ``f070529`` but kept P10's placement (the floorplan
+stage did not yet depend on the SDC); its figures are from a whole ``signoff
+run``, which failed on the new output slew limit. P12 rebuilt the partition
+from its floorplan with the flow of ``7952163`` and was judged by a whole
+``signoff run --record``. The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.
