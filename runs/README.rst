@@ -37,6 +37,7 @@ P10   tag_bank      whole sign-off   +55.8   0         +11.2     0        0     
 T16   aphidel_hs    whole sign-off   +0.4    0         -16.6     0        0      11,631     ``t16-top-clean-route.rst``
 P11   tag_bank      sign-off, failed +52.4   0         +5.1      0        0      --         ``p12-partition-boundary.rst``
 P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``p12-partition-boundary.rst``
+T18   aphidel_hs    detailed route   +15.6   0         -26.6     0        1      --         ``t18-top-closure.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -82,5 +83,9 @@ views with the flow of ``f070529`` but kept P10's placement (the floorplan
 stage did not yet depend on the SDC); its figures are from a whole ``signoff
 run``, which failed on the new output slew limit. P12 rebuilt the partition
 from its floorplan with the flow of ``7952163`` and was judged by a whole
-``signoff run --record``. The T5 figures are before
+``signoff run --record``. T18 was run from synthesis with the flow of
+``7952163``; its router left one violation after five passes, so the route
+check failed the stage, and its timing is the routed repair's own sessions on
+the unfinished layout (setup at SS after the Vt swaps, hold at FF in the
+functional mode), not sign-off's. The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.
