@@ -72,7 +72,10 @@ point on a net it had not touched
 (``u_mesh_ingress.g_slot[6].g_beat[0].stored[140]/SE``), and the violations
 it had counted by then rose to 1,139, since the routing read back from the
 database lacks the router's patches. T18 therefore has no final database, no
-GDS and no sign-off run.
+GDS and no sign-off run. T19 ran the detailed route again with a sixth pass:
+its first five passes gave the same counts, and the sixth left the same
+violation, so the route check failed again. The bound stays at five passes,
+and the violation's cause at that spot is still to be found.
 
 Timing of the unfinished layout
 -------------------------------

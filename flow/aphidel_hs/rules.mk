@@ -111,11 +111,12 @@ PREVIOUS_aphidel_hs_detail-route = hold
 # run T15 the three passes took about an hour and left 868 violations, so the bound is five passes
 # (iterations 0 to 4) from run T16: the later passes work only around what is left. A run that
 # ends its last pass with violations left fails here (do-route-check).
-# T18's five passes left 16,132, 1,886, 883, 19 and 1 violations, its last pass taking a few minutes,
-# so the bound is six passes (iterations 0 to 5). A repair of the last violation outside the router's
-# own run starts again from the database, which lacks the router's patches, and T18's such repair met
-# more than a thousand violations and stopped on a pin without access point.
-ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=5
+# T18's five passes left 16,132, 1,886, 883, 19 and 1 violations, an M3 spacing between net25230 and
+# VSS at (93.28, 83.72) um, and a sixth pass (run T19) left the same one, so more passes are not the
+# fix. A repair of it outside the router's own run starts again from the database, which lacks the
+# router's patches, and T18's such repair met more than a thousand violations and stopped on a pin
+# without access point.
+ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=4
 THREADS_aphidel_hs_detail-route = 10
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-route-check do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
