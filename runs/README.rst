@@ -38,6 +38,7 @@ T16   aphidel_hs    whole sign-off   +0.4    0         -16.6     0        0     
 P11   tag_bank      sign-off, failed +52.4   0         +5.1      0        0      --         ``p12-partition-boundary.rst``
 P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``p12-partition-boundary.rst``
 T18   aphidel_hs    detailed route   +15.6   0         -26.6     0        1      --         ``t18-top-closure.rst``
+T19   aphidel_hs    detailed route   --      --        --        0        1      --         ``t18-top-closure.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -87,5 +88,6 @@ from its floorplan with the flow of ``7952163`` and was judged by a whole
 ``7952163``; its router left one violation after five passes, so the route
 check failed the stage, and its timing is the routed repair's own sessions on
 the unfinished layout (setup at SS after the Vt swaps, hold at FF in the
-functional mode), not sign-off's. The T5 figures are before
+functional mode), not sign-off's. T19 routed T18's hold-stage database again
+with a sixth pass, which left the same violation. The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.
