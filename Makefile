@@ -17,6 +17,11 @@ ci-flow: tag_bank-global-place
 
 -include flow/aphidel_hs/rules.mk
 
+# Kit update: its files (make kit-update), the estimate on the final databases, and the ECO stages
+# of both levels on frozen copies of their final databases (doc/kit_update.rst)
+-include eco/rules.mk
+-include eco/eco.mk
+
 # Checks of every landing
 .PHONY: ci
 ci:

@@ -272,14 +272,7 @@ report_checks -path_delay min -format end -group_path_count 5
 
 # Setup room for the later sessions
 if {$first} {
-  set channel [open $setup_file w]
-  set count 0
-  foreach path [find_timing_paths -path_delay max -slack_max 300 -group_path_count 200000 -endpoint_path_count 1] {
-    puts $channel [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    incr count
-  }
-  close $channel
-  puts "ECO: setup room of $count pins written"
+  puts "ECO: setup room of [write_setup_room $setup_file] pins written"
 }
 
 write_db $database

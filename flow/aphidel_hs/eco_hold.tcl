@@ -145,18 +145,9 @@ report_worst_slack -min
 report_checks -path_delay min -format end -group_path_count 5
 
 # Setup room for the fast session
-# Every register pin within 300 ps of a setup miss at SS, with its slack.
+# Every cell input pin within 300 ps of a setup miss at SS, with its slack (write_setup_room).
 if {$corner eq "SLOW" && $mode eq "func"} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -slack_max 300 -group_path_count 200000 -endpoint_path_count 1] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  set file [open $setup_file w]
-  foreach end $ends {
-    puts $file $end
-  }
-  close $file
-  puts "ECO: setup room of [llength $ends] pins written"
+  puts "ECO: setup room of [write_setup_room $setup_file] pins written"
 }
 
 write_db $::env(RESULTS_DIR)/$database

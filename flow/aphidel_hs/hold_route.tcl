@@ -21,7 +21,10 @@ reroute congestion_hold.rpt
 # 30% margin, then global routing again, left no pin over the limit there (356 buffers in 185 nets,
 # setup with global-route parasitics unchanged; a trial outside the flow).
 repair_design -slew_margin 30 -verbose
+source $::env(LEVEL_DIR)/route_nudge.tcl
+set nudged [nudge_cells $nudge_cells]
 detailed_placement
+release_nudged $nudged
 check_placement
 reroute congestion_slew.rpt
 

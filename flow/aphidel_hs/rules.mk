@@ -97,7 +97,7 @@ ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
 INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
 	flow/aphidel_hs/hold_parasitics.tcl \
 	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/reroute.tcl flow/aphidel_hs/global_route_pre.tcl \
-	flow/common/orfs_sessions.mk \
+	flow/aphidel_hs/route_nudge.tcl flow/common/orfs_sessions.mk \
 	constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
 
 # aphidel_hs detailed route and filler cells

@@ -7,6 +7,14 @@
 #
 # A new buffer stands on its pin's cell and needs legalizing. On a partition pin it stands on the
 # cell that drives the pin's net instead, since the partition's own origin lies far from its pins.
+#
+# Short branch
+# Where the endpoint itself has no setup room (allow refuses it), the buffer goes on the nearest
+# cell input pin back along the hold path that allow accepts, so that it delays the short branch
+# and not the long one. In run T18, 35 input registers of mesh_ingress and d2d_rx kept their hold
+# misses at FF (down to -26.6 ps at u_mesh_ingress.skid[67]/D) because the register's long enable
+# path passes through its D pin too, while the port's data reaches it through a mux input of its
+# own. A pin is buffered once a round, however many endpoints it serves.
 proc fix_hold {buffer_cell largest_margin rounds prefix allow margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -15,20 +23,43 @@ proc fix_hold {buffer_cell largest_margin rounds prefix allow margin} {
     set paths [find_timing_paths -path_delay min -slack_max $largest_margin -group_path_count 40000 \
       -endpoint_path_count 1]
 
-    # Endpoints first: a pin's setup slack starts a search that ends the life of the path objects.
+    # Endpoints and the cell input pins on their paths first: a pin's setup slack starts a search
+    # that ends the life of the path objects. Branch pins are listed from the endpoint backwards.
     set ends {}
+    set branches {}
     foreach path $paths {
       set name [get_full_name [get_property $path endpoint]]
       if {[get_property $path slack] < [$margin $name $path]} {
         lappend ends $name
+        set back {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set pin_name [get_full_name $pin]
+          if {$pin_name eq $name || ![llength [get_pins -quiet $pin_name]]} continue
+          if {[get_property $pin direction] ne "input"} continue
+          set back [linsert $back 0 $pin_name]
+        }
+        dict set branches $name $back
       }
     }
     set pins {}
+    set branch_count 0
     foreach name $ends {
       set pin [get_pins -quiet $name]
       if {![llength $pin] || [get_property $pin direction] ne "input"} continue
-      if {![$allow $name]} continue
-      lappend pins $name
+      if {$name in $pins} continue
+      if {[$allow $name]} {
+        lappend pins $name
+        continue
+      }
+      foreach branch [dict get $branches $name] {
+        if {$branch in $pins} break
+        if {[$allow $branch]} {
+          lappend pins $branch
+          incr branch_count
+          break
+        }
+      }
     }
 
     set count 0
@@ -47,8 +78,31 @@ proc fix_hold {buffer_cell largest_margin rounds prefix allow margin} {
       dict incr added $name
       incr count
     }
-    puts "hold repair round $round: [llength $ends] pins below their margin, $count buffers added"
+    puts "hold repair round $round: [llength $ends] pins below their margin, $count buffers added,\
+      $branch_count of them on a branch pin"
     if {!$count} break
   }
   return $added
+}
+
+# Setup room for the sessions that follow
+# Writes each cell input pin within 300 ps of a setup miss, with its setup slack, one pin a line.
+# Sessions at another corner, which cannot time setup themselves, read it and take 300 ps for a pin
+# not listed. Every input pin is listed, not only the endpoints, since a buffer may go on a branch
+# pin (fix_hold); with endpoints alone, a branch pin would have read 300 ps whatever its slack.
+proc write_setup_room {file_name} {
+  set count 0
+  set file [open $file_name w]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < 300} {
+      puts $file [list [get_full_name $pin] $slack]
+      incr count
+    }
+  }
+  close $file
+  if {!$count} {
+    error "setup room: no pin within 300 ps of a setup miss, which no design here has"
+  }
+  return $count
 }
