@@ -32,10 +32,18 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# Hand-off views, from the final databases of both levels
+# Hand-off views of the frozen design and of its kit-update ECO
+# The top's views take the partition's view of their own corner. The level's ADDITIONAL_LIBS, which
+# do-abstract adds at every corner, names the slow view alone.
+handoff_libs = ABSTRACT_LIBS_SS='$$(WC_NLDM_LIB_FILES) $(1)/tag_bank_SS.lib' \
+	ABSTRACT_LIBS_TT='$$(TC_NLDM_LIB_FILES) $(1)/tag_bank_TT.lib' \
+	ABSTRACT_LIBS_FF='$$(BC_NLDM_LIB_FILES) $(1)/tag_bank_FF.lib'
+
 .PHONY: handoff
-handoff: aphidel_hs-final tag_bank-final
-	$(call orfs,aphidel_hs) do-abstract ABSTRACT_STAGE=6_final
+handoff: aphidel_hs-final tag_bank-final aphidel_hs-eco-check tag_bank-eco-abstract
+	$(call orfs,aphidel_hs) do-abstract ABSTRACT_STAGE=6_final $(call handoff_libs,$(CURDIR)/build/tag_bank/abstract)
+	$(call eco_orfs,aphidel_hs) do-abstract ABSTRACT_STAGE=6_final \
+		$(call handoff_libs,$(CURDIR)/$(ECO_PARTITION_VIEWS))
 	scripts/handoff.sh
 
 # Protocol models, run outside CI

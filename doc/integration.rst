@@ -157,10 +157,13 @@ credit.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the latest routed databases of
-both levels (the ECO databases once the kit update is applied) and writes them
-under ``build/handoff/``. ``make signoff`` must have passed for them to be the
-signed-off views.
+``make handoff`` writes two sets of views under ``build/handoff/``: ``frozen``
+from the signed-off layout of both levels, and ``eco`` from the same layout
+after the kit-update ECO (see the kit update notes). The ECO keeps the
+outline, the pins and every macro where they were, so the two LEFs are
+interchangeable, and the ECO set is the one to integrate with the updated
+kit. Each folder has a ``sha256.txt`` of its files. ``make signoff`` must
+have passed for them to be the signed-off views.
 
 ===========  =============================================================
 View         Contents
@@ -170,12 +173,29 @@ LEF          abstract of ``aphidel_hs``: outline, pins, routing obstructions
              on M1 to M7, supply pins on M9
 Liberty      timing model of the ports of ``aphidel_hs`` at SS, TT and FF
 Netlist      Verilog of both levels, with scan chains and clock tree
-SPEF         parasitics of each level, one extraction that serves every
-             corner (the kit has one set of RC rules for the slow and the
-             fast corner)
+SPEF         parasitics of each level for SS, TT and FF. The kit has one
+             set of RC rules for every corner, so the three files of a
+             level are the same extraction. The ECO set is extracted with
+             the updated rules.
 SDC          constraints of ``aphidel_hs`` for ``func`` and ``shift``, each
              sourcing the common ``aphidel_hs.sdc`` beside it
 ===========  =============================================================
+
+Each Liberty view is written by OpenROAD's ``write_timing_model`` in a
+session of its own, with only that corner's libraries loaded, from the
+routed database and its extracted parasitics. With several corners loaded
+the fast view takes the slow corner's clock-to-output, which would hide hold
+misses at the chip level. The views are written from the constraints without
+their driving cell, since the model would otherwise count the clock port's
+driver into every arc. The top's view at each corner reads the partition's
+view of the same corner.
+
+The partition's own views, which the top's flow and sign-off read, are
+written the same way at an input edge of 25, 12 and 8 ps at SS, TT and FF,
+and every partition input but the clock carries a 25 ps transition limit,
+which the top meets with a buffer beside each input. A view's checks are
+single values taken at that edge, so a slower edge at a pin would make the
+view optimistic.
 
 Known limits
 ------------

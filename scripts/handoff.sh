@@ -1,27 +1,35 @@
 #!/usr/bin/env bash
-# Hand-off views of aphidel_hs, from the final databases of both levels
+# Hand-off views of aphidel_hs: the frozen design and its kit-update ECO
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/handoff
-top=build/aphidel_hs
-bank=build/tag_bank
-rm -rf "$out"
-mkdir -p "$out/lib" "$out/netlist" "$out/spef" "$out/sdc"
+# views NAME TOP_DIR BANK_DIR
+# Copies one design's views from the build folders of its two levels into build/handoff/NAME.
+views() {
+  local out=build/handoff/$1 top=$2 bank=$3
+  mkdir -p "$out/lib" "$out/netlist" "$out/spef" "$out/sdc"
 
-# Layout and abstract
-cp "$top/results/6_final.gds" "$out/aphidel_hs.gds"
-cp "$top/abstract/aphidel_hs.lef" "$out/aphidel_hs.lef"
-for corner in SS TT FF; do
-  cp "$top/abstract/aphidel_hs_$corner.lib" "$out/lib/"
-done
+  cp "$top/results/6_final.gds" "$out/aphidel_hs.gds"
+  cp "$top/abstract/aphidel_hs.lef" "$out/aphidel_hs.lef"
+  for corner in SS TT FF; do
+    cp "$top/abstract/aphidel_hs_$corner.lib" "$out/lib/"
+  done
 
-# Netlists, parasitics and constraints of both levels
-cp "$top/results/6_final.v" "$out/netlist/aphidel_hs.v"
-cp "$bank/results/6_final.v" "$out/netlist/tag_bank.v"
-cp "$top/results/6_final.spef" "$out/spef/aphidel_hs.spef"
-cp "$bank/results/6_final.spef" "$out/spef/tag_bank.spef"
-# Each mode's SDC sources the common aphidel_hs.sdc from its own folder, so all three go together.
-cp constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc "$out/sdc/"
+  cp "$top/results/6_final.v" "$out/netlist/aphidel_hs.v"
+  cp "$bank/results/6_final.v" "$out/netlist/tag_bank.v"
 
-ls -lR "$out"
+  # One extraction serves SS, TT and FF: the kit has one set of RC rules for every corner.
+  for corner in SS TT FF; do
+    cp "$top/results/6_final.spef" "$out/spef/aphidel_hs_$corner.spef"
+    cp "$bank/results/6_final.spef" "$out/spef/tag_bank_$corner.spef"
+  done
+
+  # Each mode's SDC sources the common aphidel_hs.sdc from its own folder.
+  cp constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc "$out/sdc/"
+  (cd "$out" && find . -type f ! -name sha256.txt | sort | xargs sha256sum > sha256.txt)
+}
+
+rm -rf build/handoff
+views frozen build/aphidel_hs build/tag_bank
+views eco build/eco/aphidel_hs build/eco/tag_bank
+ls -lR build/handoff

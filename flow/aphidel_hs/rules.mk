@@ -80,11 +80,11 @@ INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/globa
 	flow/aphidel_hs/global_route.tcl flow/aphidel_hs/reroute.tcl
 
 # aphidel_hs hold before detailed routing
-# Hold buffers at SS and at FF, each corner in a session of its own with the sign-off SDC and
-# global-route parasitics (eco_hold.tcl), with margins by class of pin that run T16's sign-off
-# calibrated, in the functional mode and then in shift mode, then global routing again, slew repair
-# and global routing once more (hold_route.tcl), so that detailed routing routes the buffers with
-# everything else. On the routed database, incremental
+# Slew repair on global routing (hold_parasitics.tcl), then hold buffers at SS and at FF, each corner
+# in a session of its own with the sign-off SDC and global-route parasitics (eco_hold.tcl), with
+# margins by class of pin that run T16's sign-off calibrated, in the functional mode and then in
+# shift mode, then a buffer beside each partition input that lacks a strong driver and global routing
+# once more (hold_route.tcl), so that detailed routing routes the buffers with everything else. On the routed database, incremental
 # detailed routing of five buffers in the partition took 20 minutes a pass on four threads and
 # came back with 112 violations after its first, so hold is mended ahead of it.
 RESULT_aphidel_hs_hold = build/aphidel_hs/results/5_1_grt.odb
@@ -97,7 +97,9 @@ ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
 INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
 	flow/aphidel_hs/hold_parasitics.tcl \
 	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/reroute.tcl flow/aphidel_hs/global_route_pre.tcl \
-	flow/aphidel_hs/route_nudge.tcl flow/common/orfs_sessions.mk \
+	flow/aphidel_hs/route_nudge.tcl flow/aphidel_hs/partition_buffers.tcl \
+	flow/common/dont_use.tcl \
+	flow/common/orfs_sessions.mk \
 	constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
 
 # aphidel_hs detailed route and filler cells

@@ -1,0 +1,114 @@
+# Partition pin buffers
+# A buffer for a partition pin starts just outside the partition, level with the pin, and is made
+# in the database rather than by insert_buffer, whose legalizer stopped on SIGFPE in the flow's
+# sessions (run T20) and, with a detailed placement run first, legalized the whole die for each
+# buffer. The stage legalizes them all at once.
+proc beside_pin {inst iterm} {
+  set outline [$inst getBBox]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
+  set edges [list \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y] \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# A BUFx4f named NAME at LOCATION (um) between NET's driver and the given load pins (dbITerms)
+proc add_buffer {net loads location name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign $location x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
+# Partition output buffers
+# repair_design leaves a net alone when its driver is a partition's pin, so a long spine net from a
+# partition output keeps the partition's own edge over its whole length. Run T16's sign-off found 8
+# pins over the 320 ps slew limit, the worst OR4 inputs in the head driven straight from u_bank2's
+# rsp_victim_tag outputs over about 170 um (48 fF), and run T20's global routing read 523 ps after
+# the slew repair. A BUFx4f beside the partition pin drives each such net instead. A net gets one
+# when any load reads more than the bound (240 ps, three quarters of the limit, which leaves room for
+# the extracted wire), or when the pin itself does.
+proc buffer_partition_outputs {bound} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set sta_net [get_nets -of_objects $pin]
+      set worst [get_property $pin slew_max]
+      foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $bound} continue
+      set name [string map {[ _ ] ""} [$inst getName]_[[$iterm getMTerm] getName]]
+      puts "partition output [get_full_name $pin]: [format %.1f $worst] ps, buffered"
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      add_buffer $net $loads [beside_pin $inst $iterm] out_$name
+      incr count
+    }
+  }
+  global_connect
+  utl::info FLW 911 "$count partition output nets buffered."
+  return $count
+}
+
+# Partition inputs after hold
+# A pin passes when its driver is a buffer of x4 or more standing within the given distance, in um.
+# Otherwise a BUFx4f goes beside the pin, after whatever drove it, hold buffers included.
+proc buffer_partition_inputs {distance} {
+  set block [ord::get_db_block]
+  set reach [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] eq "clk"} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set strong 0
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getBBox]
+        set span [expr {abs(([$source xMin] + [$source xMax]) / 2 - $x) + abs(([$source yMin] + [$source yMax]) / 2 - $y)}]
+        if {[regexp {^BUFx([4-9]|[12][0-9])f?_} [[[$driver getInst] getMaster] getName]] && $span <= $reach} {
+          set strong 1
+        }
+      }
+      if {$strong} continue
+      set name [string map {[ _ ] ""} [$inst getName]_[[$iterm getMTerm] getName]]
+      add_buffer $net [list $iterm] [beside_pin $inst $iterm] in_$name
+      incr count
+    }
+  }
+  global_connect
+  utl::info FLW 912 "$count partition input pins given a buffer beside them."
+  return $count
+}
