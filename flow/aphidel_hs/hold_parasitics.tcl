@@ -11,15 +11,13 @@ source $::env(PROJECT_DIR)/flow/common/dont_use.tcl
 set_propagated_clock [all_clocks]
 source $::env(LEVEL_DIR)/global_route_pre.tcl
 source $::env(LEVEL_DIR)/reroute.tcl
-reroute congestion_pre_hold.rpt
+reroute congestion_outputs.rpt
 
 # Slew
 # With global-route parasitics, T20 read 464 ps at the OR4 inputs that u_bank4's rsp_hit drives over
-# the spine. The partition outputs are buffered first (partition_buffers.tcl), then repair_design takes
-# what is left with a 30% margin. On run T12's database that margin, then global routing again, left
-# no pin over the limit (356 buffers in 185 nets, setup with global-route parasitics unchanged).
-source $::env(LEVEL_DIR)/partition_buffers.tcl
-buffer_partition_outputs 240
+# the spine. The partition outputs are buffered first (partition_outputs.tcl), then repair_design
+# takes what is left with a 30% margin. On run T12's database that margin, then global routing again,
+# left no pin over the limit (356 buffers in 185 nets, setup with global-route parasitics unchanged).
 repair_design -slew_margin 30 -verbose
 detailed_placement
 check_placement

@@ -80,7 +80,8 @@ INPUTS_aphidel_hs_global-route = flow/aphidel_hs/config.mk flow/aphidel_hs/globa
 	flow/aphidel_hs/global_route.tcl flow/aphidel_hs/reroute.tcl
 
 # aphidel_hs hold before detailed routing
-# Slew repair on global routing (hold_parasitics.tcl), then hold buffers at SS and at FF, each corner
+# Partition output buffers and slew repair on global routing (partition_outputs.tcl and
+# hold_parasitics.tcl), then hold buffers at SS and at FF, each corner
 # in a session of its own with the sign-off SDC and global-route parasitics (eco_hold.tcl), with
 # margins by class of pin that run T16's sign-off calibrated, in the functional mode and then in
 # shift mode, then a buffer beside each partition input that lacks a strong driver and global routing
@@ -91,13 +92,14 @@ RESULT_aphidel_hs_hold = build/aphidel_hs/results/5_1_grt.odb
 PREVIOUS_aphidel_hs_hold = global-route
 TARGETS_aphidel_hs_hold = do-hold
 ORFS_ARGS_aphidel_hs_hold = ECO_HOLD_MARGIN=5 ECO_HOLD_DB=5_1_hold.odb \
+	HOLD_PARASITICS_TCL='$(CURDIR)/flow/aphidel_hs/partition_outputs.tcl $(CURDIR)/flow/aphidel_hs/hold_parasitics.tcl' \
 	HOLD_TCL='$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST \
 	$(CURDIR)/flow/aphidel_hs/eco_hold.tcl:SLOW_SHIFT $(CURDIR)/flow/aphidel_hs/eco_hold.tcl:FAST_SHIFT \
 	$(CURDIR)/flow/aphidel_hs/hold_route.tcl'
 INPUTS_aphidel_hs_hold = flow/aphidel_hs/config.mk flow/aphidel_hs/eco_hold.tcl flow/common/hold_fix.tcl \
 	flow/aphidel_hs/hold_parasitics.tcl \
 	flow/aphidel_hs/hold_route.tcl flow/aphidel_hs/reroute.tcl flow/aphidel_hs/global_route_pre.tcl \
-	flow/aphidel_hs/route_nudge.tcl flow/aphidel_hs/partition_buffers.tcl \
+	flow/aphidel_hs/route_nudge.tcl flow/aphidel_hs/partition_buffers.tcl flow/aphidel_hs/partition_outputs.tcl \
 	flow/common/dont_use.tcl \
 	flow/common/orfs_sessions.mk \
 	constraints/aphidel_hs.sdc constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
