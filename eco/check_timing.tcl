@@ -2,21 +2,11 @@
 # Usage: ODB=FILE SPEF=FILE SDC=FILE LIBERTY_FILES="..." CORNER=NAME MODE=NAME SUMMARY=FILE
 #   openroad -no_init -no_splash -exit eco/check_timing.tcl
 # SUMMARY gets one tab-separated line of figures in ps and counts, with a header.
+source [file join [file dirname [info script]] session.tcl]
 proc fail {text} {
-  puts "FAIL check_timing $text"
-  exit 1
+  eco_fail check_timing $text
 }
-
-foreach name {ODB SPEF SDC LIBERTY_FILES CORNER MODE SUMMARY} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name not set"
-  }
-}
-foreach file [concat $::env(ODB) $::env(SPEF) $::env(SDC) $::env(LIBERTY_FILES)] {
-  if {![file readable $file]} {
-    fail "missing $file"
-  }
-}
+eco_require check_timing {ODB SPEF SDC LIBERTY_FILES CORNER MODE SUMMARY}
 
 proc paths_below {delay limit} {
   find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1 \
@@ -40,17 +30,8 @@ proc slack_figures {delay} {
 }
 
 if {[catch {
-  suppress_message STA 1212
-  foreach file $::env(LIBERTY_FILES) {
-    read_liberty $file
-  }
-  read_db $::env(ODB)
-
-  # Parasitics before the constraints, whose port budgets count from the mean clock arrival
-  read_spef $::env(SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
+  eco_read_design
+  eco_read_timing
 
   # Every driver with a load must have parasitics. Unconnected outputs (the tree's dummy loads,
   # unused flop outputs) have none and are left out.

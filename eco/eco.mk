@@ -87,7 +87,7 @@ endef
 # Inputs of every level
 ECO_KIT_FILES = $(KIT_UPDATE_DONT_USE) $(KIT_UPDATE_SET_RC) $(KIT_UPDATE_RULES) \
 	$(ECO_LIBERTY_DIR)/liberty.sha256
-ECO_TIMING_SCRIPTS = eco/check_timing.tcl eco/extract.tcl eco/orfs_eco.mk
+ECO_TIMING_SCRIPTS = eco/check_timing.tcl eco/session.tcl eco/extract.tcl eco/orfs_eco.mk
 
 # Stages of a level
 # before: the frozen layout extracted with the scaled rules and timed at every corner in both modes.

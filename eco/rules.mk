@@ -83,7 +83,7 @@ $(KIT_UPDATE_ESTIMATE)/$(1)_$(2).spef: $(KIT_UPDATE_ODB_$(1)) $(KIT_UPDATE_RULES
 		|| { tail -20 $$(@:.spef=_extract.log); exit 1; }
 
 $(KIT_UPDATE_ESTIMATE)/$(1)_$(2).tsv: $(KIT_UPDATE_ESTIMATE)/$(1)_$(2).spef $(KIT_UPDATE_SDC_$(1)) \
-		$(KIT_UPDATE_VIEWS_$(1)_$(2)) eco/timing.tcl
+		$(KIT_UPDATE_VIEWS_$(1)_$(2)) eco/timing.tcl eco/session.tcl
 	ODB=$(KIT_UPDATE_ODB_$(1)) SPEF=$$< SDC=$(KIT_UPDATE_SDC_$(1)) ENDPOINTS=$$@ \
 		LIBERTY_FILES="$$(kit_update_libraries) $(KIT_UPDATE_VIEWS_$(1)_$(2))" \
 		openroad -threads 4 -no_init -no_splash -exit eco/timing.tcl > $$(@:.tsv=_timing.log) 2>&1 \
@@ -94,7 +94,7 @@ $(foreach level,tag_bank aphidel_hs,$(foreach rules,kit scaled,\
 	$(eval $(call kit_update_timing,$(level),$(rules)))))
 
 $(KIT_UPDATE_ESTIMATE)/tag_bank_SS_scaled.lib: $(KIT_UPDATE_ESTIMATE)/tag_bank_scaled.spef \
-		build/tag_bank/abstract/tag_bank_views.sdc eco/view.tcl
+		build/tag_bank/abstract/tag_bank_views.sdc eco/view.tcl eco/session.tcl
 	ODB=$(KIT_UPDATE_ODB_tag_bank) SPEF=$< SDC=build/tag_bank/abstract/tag_bank_views.sdc VIEW=$@ NAME=tag_bank_SS \
 		LIBERTY_FILES="$(kit_update_libraries) $(KIT_UPDATE_VIEWS_tag_bank_kit)" \
 		openroad -threads 4 -no_init -no_splash -exit eco/view.tcl > $(@:.lib=.log) 2>&1 \

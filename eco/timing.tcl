@@ -2,34 +2,12 @@
 # Usage: ODB=FILE SPEF=FILE SDC=FILE LIBERTY_FILES="..." ENDPOINTS=FILE openroad -no_init -no_splash -exit eco/timing.tcl
 # Writes the worst path of every constrained endpoint to ENDPOINTS (tab separated) and prints the
 # ten worst paths.
-foreach name {ODB SPEF SDC LIBERTY_FILES ENDPOINTS} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL timing: $name not set"
-    exit 1
-  }
-}
-foreach file [concat $::env(ODB) $::env(SPEF) $::env(SDC) $::env(LIBERTY_FILES)] {
-  if {![file readable $file]} {
-    puts "FAIL timing: missing $file"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] session.tcl]
+eco_require timing {ODB SPEF SDC LIBERTY_FILES ENDPOINTS}
 
 if {[catch {
-  # Libraries and layout
-  suppress_message STA 1212
-  foreach file $::env(LIBERTY_FILES) {
-    read_liberty $file
-  }
-  read_db $::env(ODB)
-
-  # Parasitics, then constraints
-  # The SDC's budgets count from the mean clock arrival, which needs the wires, so the SPEF is read
-  # first, as sign-off does.
-  read_spef $::env(SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
+  eco_read_design
+  eco_read_timing
 
   sta::redirect_string_begin
   report_parasitic_annotation
@@ -68,6 +46,5 @@ if {[catch {
   # Ten worst paths
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 1
 } message]} {
-  puts "FAIL timing: $message"
-  exit 1
+  eco_fail timing $message
 }
