@@ -39,10 +39,26 @@ proc add_buffer {net loads location name} {
 # partition output keeps the partition's own edge over its whole length. Run T16's sign-off found 8
 # pins over the 320 ps slew limit, the worst OR4 inputs in the head driven straight from u_bank2's
 # rsp_victim_tag outputs over about 170 um (48 fF), and run T20's global routing read 523 ps after
-# the slew repair. A BUFx4f beside the partition pin drives each such net instead. A net gets one
-# when any load reads more than the bound (240 ps, three quarters of the limit, which leaves room for
-# the extracted wire), or when the pin itself does.
-proc buffer_partition_outputs {bound} {
+# the slew repair. A BUFx4f beside the partition pin drives each such net instead, and repair_design
+# can then put repeaters on it. A net gets one when any load reads more than the bound (240 ps, three
+# quarters of the limit, which leaves room for the extracted wire), when the pin itself does, or when
+# the net's pins span more than SPAN um (half perimeter of their centres): in run T20, nets that read
+# under 240 ps here read up to 430 ps once the slew repair's buffers had been routed again, such as
+# u_bank0's bank_victim_dirty[1] into an OR4 in the head, since global routing put them on other layers.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc buffer_partition_outputs {bound span} {
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
@@ -59,9 +75,10 @@ proc buffer_partition_outputs {bound} {
           set worst $slew
         }
       }
-      if {$worst <= $bound} continue
+      set length [net_span $net]
+      if {$worst <= $bound && $length <= $span} continue
       set name [string map {[ _ ] ""} [$inst getName]_[[$iterm getMTerm] getName]]
-      puts "partition output [get_full_name $pin]: [format %.1f $worst] ps, buffered"
+      puts "partition output [get_full_name $pin]: [format %.1f $worst] ps, [format %.1f $length] um, buffered"
       set loads {}
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {

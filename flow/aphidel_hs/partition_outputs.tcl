@@ -10,7 +10,7 @@ source $::env(LEVEL_DIR)/reroute.tcl
 reroute congestion_pre_hold.rpt
 
 source $::env(LEVEL_DIR)/partition_buffers.tcl
-buffer_partition_outputs 240
+buffer_partition_outputs 240 150
 detailed_placement
 check_placement
 write_db $::env(RESULTS_DIR)/5_1_hold.odb
