@@ -39,6 +39,8 @@ P11   tag_bank      sign-off, failed +52.4   0         +5.1      0        0     
 P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``p12-partition-boundary.rst``
 T18   aphidel_hs    detailed route   +15.6   0         -26.6     0        1      --         ``t18-top-closure.rst``
 T19   aphidel_hs    detailed route   --      --        --        0        1      --         ``t18-top-closure.rst``
+P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``t20-top-frozen.rst``
+T20   aphidel_hs    hold stage       -64.4   -3,962    +3.9      0        --     --         ``t20-top-frozen.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -91,3 +93,9 @@ the unfinished layout (setup at SS after the Vt swaps, hold at FF in the
 functional mode), not sign-off's. T19 routed T18's hold-stage database again
 with a sixth pass, which left the same violation. The T5 figures are before
 repair and include the false ``cfg_clk`` hold miss that its record explains.
+The second P12 row is the partition built again on a new machine with the
+flow of ``5bd2a26``, judged by a whole ``signoff run --record`` with the same
+figures. T20 was run from synthesis with the flow of ``5bd2a26``; its figures
+are the flow's after the hold stage's global routing, with global-route
+parasitics, one corner a session (setup at SS, hold at FF, functional mode),
+and its detailed routing did not end within the session.

@@ -1,5 +1,34 @@
-Kit-update ECO on P11: the partition
-====================================
+Kit-update ECO of the partition: on P11, then on P12
+====================================================
+
+The ECO on P12
+--------------
+
+On the new build machine the ECO ran through make (``make
+tag_bank-eco-abstract``) on a frozen copy of P12's final database (sha256
+starting ``8416b719b81b``), made by the stage's freeze rule with P12's
+netlists, SDC, SPEF, GDS and views. P12 has 1,152 inverters below x2 (1,108
+``INVx1_R``, 38 ``_L``, 6 ``_SL``) and 65 ``AOI21x1`` (49 ``_R``, 8 ``_L``,
+8 ``_SL``), all replaced (``6_1_swap.log``)::
+
+    ECO: 1217 cells resized, 65 added, 426 of the resized cells moved (at most 0.756 um), 2593 nets to route again
+
+The swap's detailed route left 1,767, 172, 136, 10 and 0 violations in 2
+hours 5 minutes on two threads (peak 9.4 GB), beside the top's run. The
+repair sessions, on the swapped layout's scaled extraction, read at SS in the
+functional mode setup +46.4 ps, hold +21.1 ps and 7 slew violations on one
+net, which one upsize mended (``place5074``, ``BUFx4f_SL`` to ``BUFx10_SL``);
+TT read setup +124.9 ps and hold +21.4 ps, FF setup +150.9 ps and hold +11.4
+ps, and repair_design put one buffer on a net within its 10% margin at FF. No
+Vt swap or hold buffer was needed in either mode. The repair's detailed route
+was in its fourth pass (69, 63 and 63 violations after the first three) when
+the session ended, so the ``final``, ``check`` and ``abstract`` stages, the
+ECO's sign-off and its own checks have not run on P12 either. These are the
+repair sessions' figures, not an extraction of the repaired layout. The P11
+run follows.
+
+The ECO on P11
+--------------
 
 We ran the partition's ECO for the kit update (see Aphidel-HS kit update,
 The ECO) on a copy of P11's final database, whose sha256 starts
@@ -16,7 +45,7 @@ sign-off modes' SDCs changed while we worked (outputs held to 240 ps instead
 of 100 ps, ``e37526c``), and every figure below is timed with the new ones.
 
 Swap
-----
+~~~~
 
 Every banned cell was replaced, 1,202 by ``INVx2`` and 65 by ``AOI22x1``
 with 65 ``TIEHIx1``. Of the 1,267 replaced cells 460 moved, by 0.81 um at
@@ -31,7 +60,7 @@ check on this layout read:
     cells_added 65, cells_removed 0, cells_resized 1267, cells_moved 460, nets_rerouted 2144
 
 Repair
-------
+~~~~~~
 
 The frozen layout already broke slew limits with the kit's rules, and the
 scaled wires add to that. The output drivers that P11 kept from P10 are
@@ -55,7 +84,7 @@ The placement and routing of the repair moved 5 of the 26 resized cells, by
 0 violations after its passes, in 35 minutes on two threads.
 
 Timing
-------
+~~~~~~
 
 Worst setup and hold slack in ps and slew violations at each corner, from
 the extracted layout (``check_timing.tcl``). Hold and slew are the same in
@@ -85,7 +114,7 @@ P11's 25.01 pF. Paths through the SRAMs rest on the typical-only model and are
 estimates.
 
 What failed or was not checked
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repaired and routed database was deleted before a fresh run of the
 stages through make, and that run was stopped when the top's detailed
