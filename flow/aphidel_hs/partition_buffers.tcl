@@ -58,9 +58,44 @@ proc net_span {net} {
   return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
 
+# Halfway between START (um) and the centre of the load pins, moved out of any partition it falls in
+# In run T21's hold stage a BUFx4f beside the pin still left 6 pins over the limit after global
+# routing, up to 385.6 ps: their nets ran about 186 um on M2 from the buffer to OR gates in the head,
+# where nets of the same span that global routing put on M6 read 155 ps. Upsizing the buffer to
+# BUFx16f took the worst only from 375 to 339 ps, so a net that spans more than SPAN gets a second
+# buffer halfway, which halves each wire and quarters its delay.
+proc midpoint {start loads} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lassign $start start_x start_y
+  set x [expr {int(([ord::microns_to_dbu $start_x] + $x / [llength $loads]) / 2)}]
+  set y [expr {int(([ord::microns_to_dbu $start_y] + $y / [llength $loads]) / 2)}]
+  set gap [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    break
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 proc buffer_partition_outputs {bound span} {
   set block [ord::get_db_block]
   set count 0
+  set repeaters 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -85,12 +120,17 @@ proc buffer_partition_outputs {bound span} {
           lappend loads $load
         }
       }
-      add_buffer $net $loads [beside_pin $inst $iterm] out_$name
+      set start [beside_pin $inst $iterm]
+      add_buffer $net $loads $start out_$name
       incr count
+      if {$length > $span} {
+        add_buffer [$block findNet out_${name}_net] $loads [midpoint $start $loads] out_${name}_mid
+        incr repeaters
+      }
     }
   }
   global_connect
-  utl::info FLW 911 "$count partition output nets buffered."
+  utl::info FLW 911 "$count partition output nets buffered, $repeaters of them with a repeater halfway."
   return $count
 }
 
