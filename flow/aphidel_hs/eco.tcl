@@ -25,6 +25,33 @@ source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
 puts "ECO: [swap_until_met max {R L SL} {} $::env(ECO_SETUP_RESERVE)] cells swapped to a faster flavour"
 report_checks -path_delay max -format end -group_path_count 3
 
+# Slew, by flavour
+# The partitions' views hold every signal input to 25 ps, and runs T20 and T21 read u_bank4's and
+# u_bank5's scan_in[0] at 25.2 to 25.3 ps after global routing, each driven by a BUFx4f beside the
+# pin. The driver of each pin over its slew limit takes the fastest flavour, which moves no wire; the
+# clock tree is left alone.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set drivers {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[llength [get_property $driver clocks]]} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast] || [get_lib_cells -quiet */$fast] eq ""} continue
+    dict set drivers [get_full_name $cell] $fast
+  }
+}
+dict for {cell fast} $drivers {
+  replace_cell [get_cells $cell] [get_lib_cells */$fast]
+}
+puts "ECO: [dict size $drivers] drivers of pins over their slew limit swapped to SLVT"
+report_check_types -max_slew -violators
+
 # Cells as routed
 set places [open $::env(RESULTS_DIR)/6_1_eco_places.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
