@@ -1,4 +1,4 @@
-# Tag bank partition after the kit-update ECO: sign-off configuration (draft)
+# Tag bank partition after the kit-update ECO: sign-off configuration
 include = "signoff/tag_bank.limits.toml"
 design = "designs/tag_bank.json"
 patience = 3
@@ -41,8 +41,10 @@ sdc = ["constraints/tag_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/tag_bank_shift.sdc"]
 
+# The bench's own model of the SRAM, through which it places bit errors in stored words
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
 
 # Spine budget, as for the frozen partition
 [[timing.port]]
