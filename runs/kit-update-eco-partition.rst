@@ -20,11 +20,66 @@ functional mode setup +46.4 ps, hold +21.1 ps and 7 slew violations on one
 net, which one upsize mended (``place5074``, ``BUFx4f_SL`` to ``BUFx10_SL``);
 TT read setup +124.9 ps and hold +21.4 ps, FF setup +150.9 ps and hold +11.4
 ps, and repair_design put one buffer on a net within its 10% margin at FF. No
-Vt swap or hold buffer was needed in either mode. The repair's detailed route
-was in its fourth pass (69, 63 and 63 violations after the first three) when
-the session ended, so the ``final``, ``check`` and ``abstract`` stages, the
-ECO's sign-off and its own checks have not run on P12 either. These are the
-repair sessions' figures, not an extraction of the repaired layout. The P11
+Vt swap or hold buffer was needed in either mode.
+
+The repair's reroute first ran to its end in 1 hour 37 minutes and then
+stopped with ``FAIL reroute nets left unrouted``: the router had left no
+violation, but a session on the repair database that repeated the
+reroute's incremental global route found that the net of the FF session's
+buffer (``wire7041``, ``BUFx16f_R``, on
+``net7040``) had no route guide before it or after it. The incremental global router routes only
+the nets that change after ``-start_incremental``, and that buffer was made in
+an earlier session. The reroute now makes the nets of every added or resized
+cell anew under their own names before routing (``eco/reroute.tcl``, flow
+after ``6a082a3``); on the same database the three nets then got guides
+(22, 11 and 112). The second reroute routed them with 100, 63, 63 and 0
+violations after its passes, in 1 hour 25 minutes on two threads (peak 9.6
+GB), and the ``final``, ``check`` and ``abstract`` stages followed. The
+``check`` stage reads each corner and mode on the ECO's own extraction with
+the scaled rules, against the frozen P12 timed the same way
+(``reports/eco_check.txt``)::
+
+    check_banned: none of the 18 banned cells among the 56986 instances of .../eco/tag_bank/results/6_final.odb
+    check_macros: the 8 macros of .../eco/tag_bank/results/6_final.odb stand as frozen
+    corner mode         setup (ps)       hold (ps)      slew capacitance unconstrained
+    SS     func      47.1     46.6    20.5    22.9    7    0     0     0      0      0
+    SS     shift   2779.0   2778.7    20.5    22.9    7    0     0     0      0      0
+    TT     func     125.3    126.5    21.4    21.4    0    0     0     0      0      0
+    TT     shift   2825.3   2826.5    21.4    21.4    0    0     0     0      0      0
+    FF     func     150.9    152.2    10.3    10.6    0    0     0     0      0      0
+    FF     shift   2850.9   2852.2    10.3    10.6    0    0     0     0      0      0
+    compare_checks: no setup, hold, slew or capacitance miss at any corner in any mode
+
+Each pair is frozen then ECO. The seven slew misses of the frozen layout under
+the scaled rules are gone. The views for the top were written one corner a
+session from the ECO's final database, and ``check_view`` found the outline,
+112 pins and obstructions of the frozen view. These are the flow's figures.
+
+Sign-off of the ECO on P12
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``signoff run signoff/tag_bank_eco.toml`` stopped in ``bench`` and
+``gatesim``: the configuration, written before the bench's own SRAM model
+was listed for the frozen partition, did not name it, and the bench no longer
+builds without it (``tag_array_faults``). With the model listed (``6ff75f4``),
+the whole run, ``signoff run signoff/tag_bank_eco.toml --record -j 2`` (52
+minutes, beside the top's detailed routing), ended::
+
+    SIGNOFF PASS tag_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with ``frozen`` 6 of 6 (outline, pins, pin order, ports, logic and clock
+tree kept), ``slack`` 36 of 36 at every corner and mode on the scaled rules,
+``electrical`` 13 of 13, ``drc`` on 36 of the 162 windows, LVS, equivalence
+and the gate-level bench. Its figures went to ``runs/signoff.csv`` under
+``tag_bank_eco``: setup +46.6 ps and hold +10.6 ps (SS functional and worst
+hold), 51.6 mW, 153,735 um of wire. The SRAM paths rest on the typical-only
+SRAM model and are estimates. The project's own checks on the ECO's final
+database and netlist passed: scan shift (4 chains, 261 bits, 0 wrong),
+floorplan (14 checks) and SLVT (1.6% of 18,164 cells). The ECO's own targets,
+no banned cell and the macros as frozen, are met by the ``check`` stage's
+``check_banned`` and ``check_macros`` above.
+
+The P11
 run follows.
 
 The ECO on P11

@@ -35,3 +35,20 @@ tag_bank,setup_slack_ns,0.060389
 tag_bank,synth_cells,15404
 tag_bank,timed_endpoints,11784
 tag_bank,wire_length_um,153613
+tag_bank_eco,bench_d2d_to_mesh_lines_per_kcycle,500
+tag_bank_eco,bench_forward_latency_cycles,8
+tag_bank_eco,bench_mesh_to_d2d_lines_per_kcycle,500
+tag_bank_eco,bench_requests_per_kcycle,1000
+tag_bank_eco,bench_response_latency_cycles,3
+tag_bank_eco,cell_area_um2,2647.74
+tag_bank_eco,core_area_um2,14824.9
+tag_bank_eco,die_area_um2,15418.1
+tag_bank_eco,excepted_endpoints,0
+tag_bank_eco,exceptions,2
+tag_bank_eco,hold_slack_ns,0.010634
+tag_bank_eco,period_ns,1
+tag_bank_eco,power_mw,51.5969
+tag_bank_eco,setup_slack_ns,0.046578
+tag_bank_eco,synth_cells,15404
+tag_bank_eco,timed_endpoints,11784
+tag_bank_eco,wire_length_um,153735
