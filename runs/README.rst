@@ -41,6 +41,9 @@ T18   aphidel_hs    detailed route   +15.6   0         -26.6     0        1     
 T19   aphidel_hs    detailed route   --      --        --        0        1      --         ``t18-top-closure.rst``
 P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``t20-top-frozen.rst``
 T20   aphidel_hs    hold stage       -64.4   -3,962    +3.9      0        --     --         ``t20-top-frozen.rst``
+T21   aphidel_hs    hold stage       -76.8   -4,005    +4.1      0        --     --         ``t21-top-output-repeaters.rst``
+T21   aphidel_hs    whole sign-off   -26.6   -301.6    -14.9     0        0      --         ``t21-top-output-repeaters.rst``
+P12E  tag_bank ECO  whole sign-off   +46.6   0         +10.6     0        0      --         ``kit-update-eco-partition.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -99,3 +102,12 @@ figures. T20 was run from synthesis with the flow of ``5bd2a26``; its figures
 are the flow's after the hold stage's global routing, with global-route
 parasitics, one corner a session (setup at SS, hold at FF, functional mode),
 and its detailed routing did not end within the session.
+T21 went on from T20's global-route database with the hold stage of
+``a1314d4`` and the routed repair of ``6bbfa13``; its first row is the flow's
+figures after the hold stage's global routing, as for T20, and its second is
+the sign-off command's whole run with ``--record`` on the final layout (setup
+at SS in the functional mode, hold the worst over both modes and all corners,
+here FF in shift mode), with the router's DRC count after its fifth pass.
+P12E is the partition's kit-update ECO on a frozen copy of P12 with the flow
+of ``6ff75f4``, judged by a whole ``signoff run signoff/tag_bank_eco.toml
+--record`` on the scaled extraction rules.
