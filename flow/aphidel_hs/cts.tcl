@@ -1,6 +1,7 @@
 # Gate delay, spine trunk and head delay
 source $::env(LEVEL_DIR)/gate_delay.tcl
 source $::env(LEVEL_DIR)/spine_clock.tcl
+source $::env(LEVEL_DIR)/port_clock.tcl
 detailed_placement
 source $::env(LEVEL_DIR)/scan_order.tcl
 

@@ -102,9 +102,16 @@ if {$corner eq "SLOW" && $mode eq "func"} {
 # (1% beyond 11.8 ps); with a 15 ps margin 2 of T16's 183 misses among them would have been left. The
 # spine trunk to the partitions came out 22 ps slower after routing than global routing estimated
 # (435 against 413 ps at u_bank0's clock at FF), which its pins' margin covers.
+#
+# In shift mode, paths from an input port: run T21's sign-off read hold at FF at -14.9 ps in shift
+# mode (56 endpoints, the worst axi_awvalid into u_cfg_regs.w_held) and -10.3 ps at TT, on pins
+# that these sessions had left at or above their 5 ps margin, so they get 25 ps.
 proc pin_margin {name path} {
   if {$::routed} {
     return $::env(ECO_HOLD_MARGIN)
+  }
+  if {$::mode eq "shift" && [get_property [get_property $path startpoint] is_port]} {
+    return 25
   }
   set pin [get_pins $name]
   set inst [$pin instance]

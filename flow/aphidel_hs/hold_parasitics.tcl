@@ -18,7 +18,12 @@ reroute congestion_outputs.rpt
 # the spine. The partition outputs are buffered first (partition_outputs.tcl), then repair_design
 # takes what is left with a 30% margin. On run T12's database that margin, then global routing again,
 # left no pin over the limit (356 buffers in 185 nets, setup with global-route parasitics unchanged).
-repair_design -slew_margin 30 -verbose
+# Wire length
+# Run T21's sign-off read 338.9 ps at wire24988/A, the end of a 193 um net between two BUFx16f wire
+# buffers of the global-route stage's repair, which read under the 30% margin on global routing and
+# over the limit once detailed routing had put it on lower layers. No net here may run longer than
+# 160 um from its driver, about the span at which the partition outputs get a repeater (150 um).
+repair_design -slew_margin 30 -max_wire_length 160 -verbose
 detailed_placement
 check_placement
 reroute congestion_slew.rpt

@@ -65,7 +65,8 @@ RESULT_aphidel_hs_cts = build/aphidel_hs/results/4_cts.odb
 PREVIOUS_aphidel_hs_cts = place
 TARGETS_aphidel_hs_cts = do-4_1_cts do-4_cts
 INPUTS_aphidel_hs_cts = flow/aphidel_hs/config.mk flow/aphidel_hs/clock.tcl flow/aphidel_hs/cts.tcl \
-	flow/aphidel_hs/gate_delay.tcl flow/aphidel_hs/spine_clock.tcl flow/aphidel_hs/gate_hold.tcl \
+	flow/aphidel_hs/gate_delay.tcl flow/aphidel_hs/spine_clock.tcl flow/aphidel_hs/port_clock.tcl \
+	flow/aphidel_hs/gate_hold.tcl \
 	flow/aphidel_hs/scan_order.tcl constraints/aphidel_hs.sdc
 
 # aphidel_hs global route
@@ -156,7 +157,7 @@ $(foreach stage,netlist synth floorplan global-place place cts global-route hold
 	$(eval $(call orfs_stage,aphidel_hs,$(stage))))
 
 # aphidel_hs reports
-.PHONY: aphidel_hs-report aphidel_hs-image aphidel_hs-image-routed aphidel_hs-image-final clean-aphidel_hs
+.PHONY: aphidel_hs-session aphidel_hs-report aphidel_hs-image aphidel_hs-image-routed aphidel_hs-image-final clean-aphidel_hs
 aphidel_hs-report: aphidel_hs-place
 	$(call orfs,aphidel_hs) run RUN_SCRIPT=$(CURDIR)/flow/aphidel_hs/report.tcl RUN_LOG_NAME_STEM=report
 
@@ -174,6 +175,10 @@ aphidel_hs-image-final: aphidel_hs-final
 
 aphidel_hs-image-routed: aphidel_hs-final
 	$(call orfs,aphidel_hs) do-image IMAGE_STAGE=6_final IMAGE_ROUTING=1
+
+# A session of one's own on the top's databases, to read them: make aphidel_hs-session SESSION=script.tcl
+aphidel_hs-session:
+	$(call orfs,aphidel_hs) run RUN_SCRIPT=$(abspath $(SESSION)) RUN_LOG_NAME_STEM=session_$(basename $(notdir $(SESSION)))
 
 clean-aphidel_hs:
 	rm -rf build/aphidel_hs

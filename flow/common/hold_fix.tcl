@@ -43,6 +43,7 @@ proc fix_hold {buffer_cell largest_margin rounds prefix allow margin} {
       }
     }
     set pins {}
+    set refused {}
     set branch_count 0
     foreach name $ends {
       set pin [get_pins -quiet $name]
@@ -52,14 +53,26 @@ proc fix_hold {buffer_cell largest_margin rounds prefix allow margin} {
         lappend pins $name
         continue
       }
+      set placed 0
       foreach branch [dict get $branches $name] {
-        if {$branch in $pins} break
+        if {$branch in $pins} {
+          set placed 1
+          break
+        }
         if {[$allow $branch]} {
           lappend pins $branch
           incr branch_count
+          set placed 1
           break
         }
       }
+      if {!$placed} {
+        lappend refused $name
+      }
+    }
+    if {[llength $refused]} {
+      puts "hold repair round $round: [llength $refused] pins left for want of setup room:\
+        [lrange [lsort $refused] 0 9]"
     }
 
     set count 0
