@@ -21,8 +21,27 @@ report_worst_slack -min
 # The kit update adds wire capacitance (5% on M4 to M7, where the spine runs), which the frozen
 # design must absorb by ECO. Paths within ECO_SETUP_RESERVE of a miss get faster flavours now, which
 # move no wire and stay within the SLVT share.
+# A driver whose output reads less than ECO_SWAP_HOLD_FLOOR of hold slack at the fast corner in
+# either mode (eco_hold_room.tcl) keeps its flavour. Run T21's repair swapped 706 drivers with no
+# look at hold, and its sign-off then read hold at FF at -13.4 ps on u_issue_stage.issue_line into
+# u_bank0 and u_bank4, nets that reach the far partitions in setup.
+set hold_room {}
+set file [open $::env(RESULTS_DIR)/6_1_eco_hold_room.txt]
+while {[gets $file line] >= 0} {
+  lassign $line name slack
+  if {![dict exists $hold_room $name] || $slack < [dict get $hold_room $name]} {
+    dict set hold_room $name $slack
+  }
+}
+close $file
+puts "ECO: hold room read for [dict size $hold_room] output pins"
+proc swap_allowed {pin} {
+  set name [get_full_name $pin]
+  return [expr {![dict exists $::hold_room $name] || [dict get $::hold_room $name] >= $::env(ECO_SWAP_HOLD_FLOOR)}]
+}
 source $::env(PROJECT_DIR)/flow/common/vt_swap.tcl
-puts "ECO: [swap_until_met max {R L SL} {} $::env(ECO_SETUP_RESERVE)] cells swapped to a faster flavour"
+puts "ECO: [swap_until_met max {R L SL} {} $::env(ECO_SETUP_RESERVE) swap_allowed] cells swapped to a faster flavour"
+puts "ECO: [llength $::swap_refused] drivers kept their flavour for hold room: [lrange [lsort $::swap_refused] 0 19]"
 report_checks -path_delay max -format end -group_path_count 3
 
 # Slew, by flavour

@@ -121,7 +121,11 @@ PREVIOUS_aphidel_hs_detail-route = hold
 # fix. A repair of it outside the router's own run starts again from the database, which lacks the
 # router's patches, and T18's such repair met more than a thousand violations and stopped on a pin
 # without access point.
-ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=4
+# T22's five passes left 16,299, 1,812, 844, 21 and 4 violations, the four an M2 end-of-line
+# spacing between nets _06441_ and _20671_ inside an AO32x1 at (111.55, 63.83) um in the head's
+# dense square, no grid via stack near it, and still falling; the passes had taken an hour with
+# nothing beside them. The bound is seven passes (iterations 0 to 6) from run T22.
+ORFS_ARGS_aphidel_hs_detail-route = DETAILED_ROUTE_END_ITERATION=6
 THREADS_aphidel_hs_detail-route = 10
 TARGETS_aphidel_hs_detail-route = do-5_2_route do-route-check do-5_3_fillcell do-5_route do-5_route.sdc
 INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
@@ -137,10 +141,14 @@ INPUTS_aphidel_hs_detail-route = flow/aphidel_hs/config.mk
 RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
-ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=2 ECO_SETUP_RESERVE=15 ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco.tcl \
-	$(CURDIR)/flow/aphidel_hs/eco_route.tcl'
+# Before the swaps, the hold room of every driver at FF in both modes is read (eco_hold_room.tcl), and
+# a driver within ECO_SWAP_HOLD_FLOOR of a hold miss keeps its flavour.
+ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=2 ECO_SETUP_RESERVE=15 ECO_SWAP_HOLD_FLOOR=10 \
+	ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco_hold_room.tcl:FAST $(CURDIR)/flow/aphidel_hs/eco_hold_room.tcl:FAST_SHIFT \
+	$(CURDIR)/flow/aphidel_hs/eco.tcl $(CURDIR)/flow/aphidel_hs/eco_route.tcl'
 THREADS_aphidel_hs_eco = 10
 INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \
+	flow/aphidel_hs/eco_hold_room.tcl \
 	flow/aphidel_hs/eco_route.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
 	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk \
 	constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
