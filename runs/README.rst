@@ -44,6 +44,8 @@ T20   aphidel_hs    hold stage       -64.4   -3,962    +3.9      0        --    
 T21   aphidel_hs    hold stage       -76.8   -4,005    +4.1      0        --     --         ``t21-top-output-repeaters.rst``
 T21   aphidel_hs    whole sign-off   -26.6   -301.6    -14.9     0        0      --         ``t21-top-output-repeaters.rst``
 P12E  tag_bank ECO  whole sign-off   +46.6   0         +10.6     0        0      --         ``kit-update-eco-partition.rst``
+T22   aphidel_hs    hold stage       -80.1   -2,834    +2.2      0        --     --         ``t22-top-port-clock.rst``
+T22   aphidel_hs    routed repair    +7.2    0         -26.3     0        0      --         ``t22-top-port-clock.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -111,3 +113,10 @@ here FF in shift mode), with the router's DRC count after its fifth pass.
 P12E is the partition's kit-update ECO on a frozen copy of P12 with the flow
 of ``6ff75f4``, judged by a whole ``signoff run signoff/tag_bank_eco.toml
 --record`` on the scaled extraction rules.
+T22 was run from synthesis on an empty build folder, the partition with the
+flow of ``6b1803a`` and the top with the clock tree and hold stage of
+``35e9e8f``; its hold-stage row is the flow's figures after the stage's global
+routing with both corners and the flow SDC (setup at SS, hold over both
+corners), and its routed-repair row the flow's after the Vt swaps on the
+extracted parasitics, one corner a session (setup at SS and hold at FF in the
+functional mode), with the router's count after its seventh pass.
