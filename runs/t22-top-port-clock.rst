@@ -169,9 +169,14 @@ partitions, has not been read yet.
 Not run on T22
 --------------
 
-The final stage (GDS) was started but its result is not read here; no
-``signoff run`` and no own check has run on T22, and no layout picture of it
-is committed. Its figures above are the flow's own.
+The final stage ran (GDS merged, ``6_final.gds``; its report read 1.88%
+worst IR drop, the flow's own estimate), and the layout picture below comes
+from ``make aphidel_hs-image-final``. No ``signoff run`` and no own check has
+run on T22. Its figures above are the flow's own.
+
+.. image:: images/aphidel_hs_routed_t22.png
+   :width: 640
+   :alt: routed top of run T22, the head at the left, the eight partitions in two rows with the spine channel between them, no router violation marker
 
 What is left, by cause
 ----------------------
