@@ -106,6 +106,18 @@ if {$corner eq "SLOW" && $mode eq "func"} {
 # In shift mode, paths from an input port: run T21's sign-off read hold at FF at -14.9 ps in shift
 # mode (56 endpoints, the worst axi_awvalid into u_cfg_regs.w_held) and -10.3 ps at TT, on pins
 # that these sessions had left at or above their 5 ps margin, so they get 25 ps.
+#
+# Partition inputs at FF: on run T22's routed database hold at FF read -26.3 ps at u_bank0/req_busy[7],
+# -18.8 ps at u_bank0/req_line[0] and -10.9 ps at u_bank4/rst, pins that the global-route database of
+# the same layout reads at +60.4, +62.7 and +60.7 ps: 71 to 87 ps lost. On the worst path the head's
+# launching leaf came 35 ps earlier after routing (450.5 against 485.5 ps), the trunk to u_bank0's
+# clock pin 22.6 ps later (436.3 against 413.7 ps) and the data path 29 ps faster (101.7 against
+# 130.8 ps, most of it the wire from the BUFx16f wire buffer to the pin buffer): the head's clock and
+# the spine's wires read slower on global routing than extracted, and the trunk faster, all in hold's
+# favour on a path from the head into a partition. Only the two partitions beside the head, u_bank0
+# and u_bank4, have input pins under 100 ps at FF there (94 pins, 54 to 94 ps), and each of them has
+# over 490 ps of setup slack at SS. Partition inputs get 100 ps at FF, which leaves 13 ps after T22's
+# largest loss; at SS their hold slack reads over 150 ps and the margin stays 30 ps.
 proc pin_margin {name path} {
   if {$::routed} {
     return $::env(ECO_HOLD_MARGIN)
@@ -116,7 +128,7 @@ proc pin_margin {name path} {
   set pin [get_pins $name]
   set inst [$pin instance]
   if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-    return 30
+    return [expr {$::corner eq "FAST" ? 100 : 30}]
   }
   if {[string match */SI $name]} {
     set start [get_property $path startpoint]
@@ -131,7 +143,7 @@ proc pin_margin {name path} {
 
 source $::env(PROJECT_DIR)/flow/common/hold_fix.tcl
 set prefix [expr {$routed ? "hold_eco" : "hold_grt"}]_[string tolower $corner][expr {$mode eq "shift" ? "_shift" : ""}]
-set largest [expr {$routed ? $::env(ECO_HOLD_MARGIN) : 30}]
+set largest [expr {$routed ? $::env(ECO_HOLD_MARGIN) : ($corner eq "FAST" ? 100 : 30)}]
 set added [fix_hold BUFx2_ASAP7_75t_R $largest 8 $prefix allow_buffer pin_margin]
 set total 0
 foreach count [dict values $added] {
