@@ -125,7 +125,11 @@ proc pin_margin {name path} {
   if {$::mode eq "shift" && [get_property [get_property $path startpoint] is_port]} {
     return 25
   }
-  set pin [get_pins $name]
+  # An output port is an endpoint too, and takes the common margin; fix_hold buffers cell pins only.
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return $::env(ECO_HOLD_MARGIN)
+  }
   set inst [$pin instance]
   if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     return [expr {$::corner eq "FAST" ? 100 : 30}]
