@@ -88,16 +88,10 @@ if {[catch {
   # Libraries
   # The flow's cell libraries in all three flavours. The SRAM has only a typical view, which the SDC
   # derates at both corners.
-  set nldm /opt/orfs/flow/platforms/asap7/lib/NLDM
+  source scripts/flat_libraries.tcl
   define_corners $corner
   set tag [string toupper $corner]
-  foreach flavour {RVT LVT SLVT} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-      read_liberty -corner $corner [glob $nldm/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${version}.lib*]
-    }
-  }
-  read_liberty -corner $corner $nldm/fakeram_256x64.lib
-
+  read_cell_libraries $corner
   # Netlists
   read_verilog $partition_netlist
   read_verilog $top_netlist
@@ -121,6 +115,58 @@ if {[catch {
     set ::clock_tree_built 1
   }
 
+  # Port budgets
+  # The SDC counts them from the register nearest the mean clock arrival. Flat, that mean would take
+  # in the partitions' registers too, which the top's own timing never sees, and move every budget.
+  # The top alone, linked with the partition's view, chooses its reference registers first
+  # (port_reference.tcl), and the SDC is read here counting from those: a copy of the constraints in
+  # which each at_mean_arrival names its register.
+  if {$parasitics ne "none"} {
+    set reference_file $out/port_reference_${mode}_$corner.txt
+    set view [input PARTITION_VIEW build/tag_bank/abstract/tag_bank_$tag.lib]
+    if {[catch {exec env MODE=$mode CORNER=$corner TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
+        PARTITION_VIEW=$view REFERENCE_OUT=$reference_file \
+        sta -no_init -no_splash -exit scripts/port_reference.tcl} output]} {
+      set reason [lsearch -inline [split $output \n] {FAIL port_reference*}]
+      error "port reference: [expr {$reason ne "" ? $reason : [lindex [split $output \n] end]}]"
+    }
+    set file [open $reference_file]
+    set references [split [string trim [read $file]] \n]
+    close $file
+    set file [open constraints/aphidel_hs.sdc]
+    set text [read $file]
+    close $file
+    set chosen {}
+    foreach line $references {
+      lassign $line clock pin
+      dict set chosen $clock $pin
+    }
+    # A call that this mode does not reach (cfg_clk's in shift mode) is replaced by an error, so that
+    # it can never count from the flat mean unseen.
+    foreach clock [lsort -unique [regexp -all -inline {\[at_mean_arrival \S+\]} $text]] {
+      regexp {\[at_mean_arrival (\S+)\]} $clock -> name
+      if {[dict exists $chosen $name]} {
+        set pin [dict get $chosen $name]
+        set words "\[list -clock $name -reference_pin \[get_pins {$pin}\]\]"
+        puts "$mode $corner: budgets of $name count from $pin, as in the top's own timing"
+      } else {
+        set words "\[error {flat timing: the top chose no reference register for $name}\]"
+      }
+      set text [string map [list $clock $words] $text]
+    }
+    dict for {name pin} $chosen {
+      if {[string first "-clock $name -reference_pin" $text] < 0} {
+        error "the SDC has no at_mean_arrival $name to count from $pin"
+      }
+    }
+    set sdc_dir $out/sdc_${mode}_$corner
+    file mkdir $sdc_dir
+    set file [open $sdc_dir/aphidel_hs.sdc w]
+    puts -nonewline $file $text
+    close $file
+    file copy -force $sdc $sdc_dir/aphidel_hs_$mode.sdc
+    set sdc $sdc_dir/aphidel_hs_$mode.sdc
+  }
   read_sdc $sdc
   # The functional SDC cuts the paths to the partitions' scan inputs with -to their pins, which are
   # endpoints where the partition is its timing view. Linked flat, those pins are hierarchical and

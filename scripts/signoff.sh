@@ -75,6 +75,7 @@ for mode in func shift; do
     run_step "flat_timing_eco_${mode}_$corner" env MODE=$mode CORNER=$corner FLAT_OUT=build/own/flat_eco_$mode \
       TOP_NETLIST=$eco/aphidel_hs/results/6_final.v PARTITION_NETLIST=$eco/tag_bank/results/6_final.v \
       TOP_SPEF=$eco/aphidel_hs/results/6_final.spef PARTITION_SPEF=$eco/tag_bank/results/6_final.spef \
+      PARTITION_VIEW=$eco/tag_bank/abstract/tag_bank_${corner^^}.lib \
       sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
   done
 done
