@@ -71,6 +71,23 @@ dict for {cell fast} $drivers {
 puts "ECO: [dict size $drivers] drivers of pins over their slew limit swapped to SLVT"
 report_check_types -max_slew -violators
 
+# Setup room for the hold swaps (eco_hold_swap.tcl)
+# The setup slack at SS of every cell output pin within 300 ps of a miss, one pin a line.
+set file [open $::env(RESULTS_DIR)/6_1_eco_setup_room.txt w]
+set count 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack < 300} {
+    puts $file [list [get_full_name $pin] $slack]
+    incr count
+  }
+}
+close $file
+if {!$count} {
+  error "setup room: no output pin within 300 ps of a setup miss, which no layout here has"
+}
+puts "ECO: setup room of $count output pins written"
+
 # Cells as routed
 set places [open $::env(RESULTS_DIR)/6_1_eco_places.txt w]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -142,13 +142,19 @@ RESULT_aphidel_hs_eco = build/aphidel_hs/results/6_1_fill.odb
 PREVIOUS_aphidel_hs_eco = detail-route
 TARGETS_aphidel_hs_eco = do-eco
 # Before the swaps, the hold room of every driver at FF in both modes is read (eco_hold_room.tcl), and
-# a driver within ECO_SWAP_HOLD_FLOOR of a hold miss keeps its flavour.
+# a driver within ECO_SWAP_HOLD_FLOOR of a hold miss keeps its flavour. After them, drivers on paths
+# under ECO_HOLD_MARGIN of hold slack at FF take a slower flavour where they keep
+# ECO_HOLD_SWAP_SETUP_ROOM of setup slack at SS (eco_hold_swap.tcl), and a SLOW session reports setup
+# after those swaps.
 ORFS_ARGS_aphidel_hs_eco = ECO_HOLD_MARGIN=2 ECO_SETUP_RESERVE=15 ECO_SWAP_HOLD_FLOOR=10 \
+	ECO_HOLD_SWAP_SETUP_ROOM=25 \
 	ECO_TCL='$(CURDIR)/flow/aphidel_hs/eco_hold_room.tcl:FAST $(CURDIR)/flow/aphidel_hs/eco_hold_room.tcl:FAST_SHIFT \
-	$(CURDIR)/flow/aphidel_hs/eco.tcl $(CURDIR)/flow/aphidel_hs/eco_route.tcl'
+	$(CURDIR)/flow/aphidel_hs/eco.tcl $(CURDIR)/flow/aphidel_hs/eco_hold_swap.tcl:FAST \
+	$(CURDIR)/flow/aphidel_hs/eco_hold_swap.tcl:FAST_SHIFT $(CURDIR)/flow/aphidel_hs/eco_hold_swap.tcl:SLOW \
+	$(CURDIR)/flow/aphidel_hs/eco_route.tcl'
 THREADS_aphidel_hs_eco = 10
 INPUTS_aphidel_hs_eco = flow/aphidel_hs/config.mk flow/aphidel_hs/eco.tcl flow/aphidel_hs/eco_hold.tcl \
-	flow/aphidel_hs/eco_hold_room.tcl \
+	flow/aphidel_hs/eco_hold_room.tcl flow/aphidel_hs/eco_hold_swap.tcl \
 	flow/aphidel_hs/eco_route.tcl flow/common/extract.tcl flow/common/vt_swap.tcl \
 	flow/common/vt_share.tcl flow/common/hold_fix.tcl flow/common/orfs_targets.mk \
 	constraints/aphidel_hs_func.sdc constraints/aphidel_hs_shift.sdc
