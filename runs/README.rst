@@ -46,6 +46,10 @@ T21   aphidel_hs    whole sign-off   -26.6   -301.6    -14.9     0        0     
 P12E  tag_bank ECO  whole sign-off   +46.6   0         +10.6     0        0      --         ``kit-update-eco-partition.rst``
 T22   aphidel_hs    hold stage       -80.1   -2,834    +2.2      0        --     --         ``t22-top-port-clock.rst``
 T22   aphidel_hs    routed repair    +7.2    0         -26.3     0        0      --         ``t22-top-port-clock.rst``
+P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``t23-top-partition-hold.rst``
+T23   aphidel_hs    hold stage       -79.2   -2,533    +2.2      0        --     --         ``t23-top-partition-hold.rst``
+T23   aphidel_hs    whole sign-off   +15.1   0         -5.1      0        0      10,914     ``t23-top-partition-hold.rst``
+T23   aphidel_hs    signed off       +7.8    0         +1.1      0        0      10,914     ``t23-top-partition-hold.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -120,3 +124,11 @@ routing with both corners and the flow SDC (setup at SS, hold over both
 corners), and its routed-repair row the flow's after the Vt swaps on the
 extracted parasitics, one corner a session (setup at SS and hold at FF in the
 functional mode), with the router's count after its seventh pass.
+T23 was run from synthesis on an empty build folder, the partition with the
+flow of ``6b1803a`` (its row is its whole sign-off run, with P12's figures)
+and the top with the hold stage of ``0e3aa41``; its hold-stage row is as
+T22's, its first sign-off row the whole ``signoff run --record`` on the
+final layout of the routed repair of ``0e3aa41`` (setup at SS, hold the worst
+over both modes and all corners), and its last row the whole ``signoff run
+--record`` on the final layout of the routed repair of ``0b06945``, which
+gave SIGNOFF PASS; the router's count is after its fifth pass.

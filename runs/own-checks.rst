@@ -39,6 +39,9 @@ the reports kept in ``tests/cases``.
    * - ``scripts/flat_timing.tcl``
      - run T12 with the top's SPEF given as the partition's
      - ``FAIL ... could not run: 108209 drivers with partial parasitics``
+   * - ``scripts/flat_timing.tcl`` with ``scripts/port_reference.tcl``
+     - run T23 with the partition's view named at a path that does not exist
+     - ``FAIL flat_timing shift ff could not run: port reference: FAIL port_reference shift ff: missing ...``
    * - ``scripts/ir_sum.py``
      - two reports whose drops add to 20.1 mV (``tests/cases``)
      - ``FAIL ir_sum ... 20.10 mV (3.19% of 0.63 V)``
