@@ -44,7 +44,13 @@ proc describe {file} {
     foreach mpin [$term getMPins] {
       lappend boxes {*}[$mpin getGeometry]
     }
-    lappend text [list pin [$term getName] [$term getIoType] [$term getSigType] [shapes $boxes]]
+    # A top's database holds the partition's clock pin as CLOCK, though the LEF that it was read from
+    # says SIGNAL (T23's frozen top), so signal and clock are one class here; power and ground stay apart.
+    set use [$term getSigType]
+    if {$use in {SIGNAL CLOCK}} {
+      set use SIGNAL
+    }
+    lappend text [list pin [$term getName] [$term getIoType] $use [shapes $boxes]]
   }
   lappend text [list obstructions [shapes [$master getObstructions]]]
   odb::dbDatabase_destroy $db
