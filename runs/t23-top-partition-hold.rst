@@ -216,6 +216,42 @@ sign-off: +15.06 ps). With a missing partition view the check fails::
    :width: 640
    :alt: routed top of run T23, the head at the left, the eight partitions in two rows with the spine channel between them, no router violation marker
 
+Frozen for the kit-update ECO
+-----------------------------
+
+T23's final layout was frozen (``make aphidel_hs-eco-freeze``), and the ECO's
+first two stages ran on it. The view stage, which holds the partition's ECO
+LEF to the master in the frozen top's database, first failed on its one
+clock pin::
+
+    pin clk INPUT CLOCK {{M5 89664 85760 89688 86000}}
+    pin clk INPUT SIGNAL {{M5 89664 85760 89688 86000}}
+    FAIL check_view 1 of 114 items of tag_bank in .../build/eco/tag_bank/abstract/tag_bank.lef differ from .../build/eco/aphidel_hs/frozen/6_final.odb
+
+The top's database holds that pin as ``CLOCK`` though every LEF it was read
+from says ``SIGNAL``; the check now takes signal and clock as one class of use
+(``1be4e50``), passed on both views, and still fails a view whose clock pin
+shape is moved by 60 nm. The ``before`` stage then timed the frozen top on its
+extraction with the scaled rules and the partition's ECO views, one corner and
+mode a session (``reports/before.tsv``):
+
+======  =====  ===========  ==================  ===========  ==============
+Corner  Mode   Setup (ps)   Setup failing       Hold (ps)    Slew misses
+======  =====  ===========  ==================  ===========  ==============
+SS      func   -16.0        7 (TNS -53.1 ps)    +20.7        4
+SS      shift  +270.8       0                   +20.7        4
+TT      func   +117.0       0                   +14.2        0
+TT      shift  +393.8       0                   +14.2        0
+FF      func   +166.2       0                   +2.7         0
+FF      shift  +478.0       0                   +1.3         0
+======  =====  ===========  ==================  ===========  ==============
+
+The worst setup path ends at ``u_result_merge.result_victim_tag[16]``, the
+spine from the partitions to the result register that the estimate on T16
+named (-36.7 ps there). The swap, repair, final and check stages have not
+run: the partition's swap took 2 hours 5 minutes of detailed routing on its
+own, and the top has about 2,900 banned cells (T16's count).
+
 What is left
 ------------
 
@@ -230,5 +266,6 @@ What is left
 * The single ``make signoff`` from a clean checkout has not been run on this
   commit: its steps were run one by one on a build folder that started empty,
   with the flow of ``0b06945`` for every stage that produced the final layout.
-* T23's final layout was frozen for the kit-update ECO (``make
-  aphidel_hs-eco-freeze``).
+* The top's kit-update ECO: from the frozen T23, setup at SS under the
+  scaled rules is -16.0 ps and four pins are over their slew limit before
+  any repair.
