@@ -248,9 +248,19 @@ FF      shift  +478.0       0                   +1.3         0
 
 The worst setup path ends at ``u_result_merge.result_victim_tag[16]``, the
 spine from the partitions to the result register that the estimate on T16
-named (-36.7 ps there). The swap, repair, final and check stages have not
-run: the partition's swap took 2 hours 5 minutes of detailed routing on its
-own, and the top has about 2,900 banned cells (T16's count).
+named (-36.7 ps there).
+
+The swap stage started next (``6_1_swap.log``)::
+
+    ECO: 1950 INVx1_ASAP7_75t_R replaced by INVx2_ASAP7_75t_R
+    ECO: 756 AOI21x1_ASAP7_75t_R replaced by AOI22x1_ASAP7_75t_R
+    ECO: 930 tie cells added
+    ECO: 2933 cells resized, 930 added, 589 of the resized cells moved (at most 1.350 um), 7421 nets to route again
+
+Its detailed route left 9,080 violations after its first pass, which took
+20 minutes on ten threads (peak 36 GB), and had not ended its second when the
+run was stopped, so the swap has no result. The repair, final and check stages
+have not run.
 
 What is left
 ------------
