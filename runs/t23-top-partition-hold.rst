@@ -1,5 +1,5 @@
 T23: hold margin at the partitions beside the head, and hold by flavour on the routed database
-=============================================================================================
+==============================================================================================
 
 The build folder was empty at the start of this run's session, so both levels
 were built again from synthesis: the partition with the unchanged flow of P12
@@ -107,7 +107,7 @@ below): functional setup +14.2 ps at SS and hold -5.1 ps at FF (the same
 head path), shift +86.4 / +35.5 ps at SS and +365.1 / +5.1 ps at FF.
 
 Hold by flavour on the routed database
----------------------------------------
+--------------------------------------
 
 The misses are head paths of a few cells each. The routed hold sessions that
 add buffers stay out of the flow (their detailed route passes over the whole
@@ -129,7 +129,7 @@ repair's own sessions on T23's routed database::
     ECO: no cell added or moved, the routing stands
 
 Sign-off of the final layout (``0b06945``)
------------------------------------------
+------------------------------------------
 
 The repair of ``0b06945`` was run as the ``eco`` stage (its sessions gave the
 figures above to the hundredth of a ps), then the final stage; both ran by
