@@ -14,8 +14,9 @@ Why the partitions beside the head lost hold after routing
 
 T22's routed database read hold at FF at -26.3 ps into ``u_bank0/req_busy[7]``
 (and -18.8 ps at ``req_line[0]``, -10.9 ps at ``u_bank4/rst``), with no hold
-buffer on the path. T23's global-route database is T22's (same inputs, same
-threads; setup -75.0 ps at SS after the stage's repair), and read in a session
+buffer on the path. T23's global-route database was built from T22's inputs
+on the same thread counts (the path's cells carry T22's names; setup read
+-75.0 ps at SS at the end of the stage), and read in a session
 at FF with global-route parasitics (``estimate_parasitics -global_routing``,
 the functional SDC) the same path has +60.4 ps of hold slack, as have the
 other two pins (+62.7, +60.7 ps). Set against T22's routed path:
