@@ -199,6 +199,11 @@ ECO_INPUTS_aphidel_hs_final += $(ECO_DIR)/tag_bank/results/6_final.gds flow/aphi
 
 $(foreach stage,view before swap repair final check,$(eval $(call eco_stage,aphidel_hs,$(stage))))
 
+# Picture of the ECO's routed top, as the flow's do-image draws it (reports/aphidel_hs_6_final.png)
+.PHONY: aphidel_hs-eco-image
+aphidel_hs-eco-image: aphidel_hs-eco-final
+	$(call eco_orfs,aphidel_hs) do-image IMAGE_STAGE=6_final IMAGE_ROUTING=1
+
 .PHONY: clean-eco
 clean-eco:
 	rm -rf $(ECO_DIR)/tag_bank/results $(ECO_DIR)/tag_bank/objects $(ECO_DIR)/tag_bank/logs \

@@ -41,6 +41,80 @@ proc eco_join_regions {before} {
   return $joined
 }
 
+# Pins without an access point
+# An ECO's detailed route on a routed die can stop with DRT-1231 (a pin without an access point) on
+# a net that it did not touch, once it rips that net up near a change: the top's first swap stage
+# on the frozen T23 stopped so in its third pass, 53 minutes in, on the scan enable pin of
+# u_forward_table.g_entry[5].way[1]$_DFF_P_. A net whose wires are destroyed is routed again from
+# its guide with access points of its own. So, ahead of routing, every net with a standard-cell
+# pin that pin access leaves without a preferred access point loses its wires; and a route that
+# stops on DRT-1231 all the same destroys the wires of the nets that it names and runs again, at
+# most three times. Partitions and SRAMs are left out of the first search: their pins are reached
+# from their own shapes and have no preferred access point here.
+
+# Nets of standard-cell pins without a preferred access point, as a dict of name and net
+proc eco_unreachable_nets {block} {
+  pin_access
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![llength [$iterm getPrefAccessPoints]]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc eco_destroy_wires {nets} {
+  dict for {net_name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Detailed route, again after DRT-1231 with the named pins' nets unwired. The router's lines go to
+# PREFIX_N.log as well, N the attempt, since the error names the pin only in its log line.
+proc eco_detailed_route {block report prefix} {
+  for {set attempt 1} {1} {incr attempt} {
+    set log ${prefix}_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error "detailed routing stopped: $message"
+    }
+    if {$attempt == 3} {
+      error "detailed routing stopped on DRT-1231 in each of $attempt attempts ($log)"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is no connected pin of the design ($log)"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {![dict size $nets]} {
+      error "detailed routing stopped on DRT-1231 but its log names no pin ($log)"
+    }
+    puts "ECO: detailed routing stopped on a pin without access point; the wires of [dict size $nets] nets\
+      ([join [dict keys $nets] {, }]) are destroyed and it runs again"
+    eco_destroy_wires $nets
+  }
+}
+
 # Legalizes the new and resized cells with every other cell locked, routes again every net of a cell
 # that was added, resized or moved, and fails on a locked cell that moved, on violations left by the
 # router and on unrouted nets. Returns a dict of figures.
@@ -124,8 +198,11 @@ proc eco_place_route {before name} {
     # The router gets its own thread count. Its memory hardly depends on it: on the partition it
     # peaked at 9.9 GB with four threads and 10.0 GB with two, however few nets were left to route.
     set_thread_count $::env(ECO_ROUTE_THREADS)
+    set unreachable [eco_unreachable_nets $block]
+    puts "ECO: [dict size $unreachable] nets with a standard-cell pin that has no access point lose their wires"
+    eco_destroy_wires $unreachable
     set report $::env(REPORTS_DIR)/${name}_drc.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    eco_detailed_route $block $report $::env(REPORTS_DIR)/${name}_route
     set channel [open $report]
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
