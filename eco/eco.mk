@@ -147,8 +147,9 @@ ECO_VIEWS_tag_bank_FF = $(ECO_VIEWS_tag_bank_SS)
 
 # Margins in ps, and percent for slew and capacitance. Hold keeps 5 ps because flat timing of the die
 # read hold inside a block 4 to 6 ps worse than the block alone. The router takes about 10 GB here
-# with two threads or four, so the swap and repair stages each need that much free.
-ECO_SETTINGS_tag_bank = ECO_ROUTE_THREADS=2 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+# with two threads or four, so the swap and repair stages each need that much free. It gets ten
+# threads, since the top's ECO waits for the partition's views.
+ECO_SETTINGS_tag_bank = ECO_ROUTE_THREADS=10 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 
 $(eval $(call eco_level,tag_bank))
 
