@@ -109,7 +109,7 @@ ECO_INPUTS_$(1)_before = $$(ECO_FROZEN_$(1)) $$(ECO_KIT_FILES) $$(ECO_TIMING_SCR
 ECO_RESULT_$(1)_swap = $(ECO_DIR)/$(1)/results/6_1_swap.odb
 ECO_TARGETS_$(1)_swap = do-eco-swap
 ECO_INPUTS_$(1)_swap = $$(ECO_FROZEN_$(1)) $$(ECO_KIT_FILES) $$(ECO_VIEW_FILES_$(1)) \
-	eco/swap_cells.tcl eco/place_route.tcl eco/orfs_eco.mk flow/$(1)/config.mk
+	eco/swap_cells.tcl eco/place_route.tcl eco/route_retry.sh eco/orfs_eco.mk flow/$(1)/config.mk
 
 ECO_RESULT_$(1)_repair = $(ECO_DIR)/$(1)/results/6_1_fill.odb
 ECO_PREVIOUS_$(1)_repair = swap
@@ -117,7 +117,7 @@ ECO_TARGETS_$(1)_repair = do-eco-repair
 ECO_ARGS_$(1)_repair = ECO_REPAIR_TCL='$(foreach session,SS SS_SHIFT TT TT_SHIFT FF FF_SHIFT,$(CURDIR)/eco/repair.tcl:$(session)) \
 	$(CURDIR)/eco/reroute.tcl'
 ECO_INPUTS_$(1)_repair = $$(ECO_KIT_FILES) $$(ECO_VIEW_FILES_$(1)) eco/repair.tcl eco/reroute.tcl \
-	eco/place_route.tcl eco/extract.tcl eco/orfs_eco.mk flow/common/vt_swap.tcl flow/common/hold_fix.tcl \
+	eco/place_route.tcl eco/route_retry.sh eco/extract.tcl eco/orfs_eco.mk flow/common/vt_swap.tcl flow/common/hold_fix.tcl \
 	constraints/$(1).sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
 ECO_RESULT_$(1)_final = $(ECO_DIR)/$(1)/results/6_final.gds

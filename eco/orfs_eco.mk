@@ -12,11 +12,13 @@ export ECO_LIBS_TT = $(call eco_liberty,$(TC_NLDM_LIB_FILES)) $(ECO_VIEWS_TT)
 export ECO_LIBS_FF = $(call eco_liberty,$(BC_NLDM_LIB_FILES)) $(ECO_VIEWS_FF)
 
 # Banned cells replaced, placed and routed
+# The sessions that route run again in a new session when the router stops on DRT-1231
+# (eco/route_retry.sh, eco/place_route.tcl).
 .PHONY: do-eco-swap
 do-eco-swap:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(RESULTS_DIR) $(OBJECTS_DIR)
-	ECO_INPUT_DB=$(ECO_FROZEN)/6_final.odb \
-		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_SCRIPTS)/swap_cells.tcl > $(LOG_DIR)/6_1_swap.log 2>&1 \
+	ECO_INPUT_DB=$(ECO_FROZEN)/6_final.odb $(ECO_SCRIPTS)/route_retry.sh $(LOG_DIR)/6_1_swap.log \
+		$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_SCRIPTS)/swap_cells.tcl \
 		|| { tail -20 $(LOG_DIR)/6_1_swap.log; exit 1; }
 	grep '^ECO:\|^Elapsed' $(LOG_DIR)/6_1_swap.log
 
@@ -34,7 +36,8 @@ do-eco-repair:
 	for session in $(ECO_REPAIR_TCL); do \
 		script=$${session%%:*}; corner=$${session#$$script}; corner=$${corner#:}; \
 		log=$(LOG_DIR)/6_1_repair_$$(basename $$script .tcl)$${corner:+_$$corner}.log; \
-		ECO_CORNER=$$corner $(TIME_CMD) $(OPENROAD_CMD) -no_splash $$script > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		ECO_CORNER=$$corner $(ECO_SCRIPTS)/route_retry.sh $$log $(TIME_CMD) $(OPENROAD_CMD) -no_splash $$script \
+			|| { tail -20 $$log; exit 1; }; \
 		grep '^ECO:\|^Elapsed' $$log; \
 	done
 	cp $(RESULTS_DIR)/5_route.sdc $(RESULTS_DIR)/6_1_fill.sdc

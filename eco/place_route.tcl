@@ -45,12 +45,16 @@ proc eco_join_regions {before} {
 # An ECO's detailed route on a routed die can stop with DRT-1231 (a pin without an access point) on
 # a net that it did not touch, once it rips that net up near a change: the top's first swap stage
 # on the frozen T23 stopped so in its third pass, 53 minutes in, on the scan enable pin of
-# u_forward_table.g_entry[5].way[1]$_DFF_P_. A net whose wires are destroyed is routed again from
-# its guide with access points of its own. So, ahead of routing, every net with a standard-cell
-# pin that pin access leaves without a preferred access point loses its wires; and a route that
-# stops on DRT-1231 all the same destroys the wires of the nets that it names and runs again, at
-# most three times. Partitions and SRAMs are left out of the first search: their pins are reached
-# from their own shapes and have no preferred access point here.
+# u_forward_table.g_entry[5].way[1]$_DFF_P_ (net25118). A net whose wires are destroyed is routed
+# again from its guide with access points of its own. So, ahead of routing, every net with a
+# standard-cell pin that pin access leaves without a preferred access point loses its wires, and so
+# does every net that an earlier run of the same step named in DRT-1231 (NAME_unreachable.txt in the
+# reports). A route that stops on DRT-1231 adds the nets it names to that file and fails, and
+# eco/route_retry.sh runs the step again in a new session. A second detailed_route in the same
+# session is no retry: on the top it started from the first run's state and stood at 1,208
+# violations (spacing to the rails and clock nets) through 60 passes.
+# Partitions and SRAMs are left out of the search: their pins are reached from their own shapes and
+# have no preferred access point here.
 
 # Nets of standard-cell pins without a preferred access point, as a dict of name and net
 proc eco_unreachable_nets {block} {
@@ -78,41 +82,60 @@ proc eco_destroy_wires {nets} {
   }
 }
 
-# Detailed route, again after DRT-1231 with the named pins' nets unwired. The router's lines go to
-# PREFIX_N.log as well, N the attempt, since the error names the pin only in its log line.
-proc eco_detailed_route {block report prefix} {
-  for {set attempt 1} {1} {incr attempt} {
-    set log ${prefix}_$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      error "detailed routing stopped: $message"
-    }
-    if {$attempt == 3} {
-      error "detailed routing stopped on DRT-1231 in each of $attempt attempts ($log)"
-    }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names $pin, which is no connected pin of the design ($log)"
-      }
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    if {![dict size $nets]} {
-      error "detailed routing stopped on DRT-1231 but its log names no pin ($log)"
-    }
-    puts "ECO: detailed routing stopped on a pin without access point; the wires of [dict size $nets] nets\
-      ([join [dict keys $nets] {, }]) are destroyed and it runs again"
-    eco_destroy_wires $nets
+# Nets that earlier runs of this step named in DRT-1231, from PREFIX_unreachable.txt
+proc eco_recorded_nets {block prefix} {
+  set file ${prefix}_unreachable.txt
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
   }
+  set channel [open $file]
+  set names [read $channel]
+  close $channel
+  set unknown 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr unknown
+      continue
+    }
+    dict set nets $name $net
+  }
+  puts "ECO: $file names [dict size $nets] nets of this design and $unknown others"
+  return $nets
+}
+
+# One detailed route. Its lines go to PREFIX_route.log as well, since DRT-1231 names the pin only
+# in its log line; on DRT-1231 the nets of the named pins are added to PREFIX_unreachable.txt.
+proc eco_detailed_route {block report prefix} {
+  set log ${prefix}_route.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error "detailed routing stopped: $message"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which is no connected pin of the design ($log)"
+    }
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  if {![dict size $nets]} {
+    error "detailed routing stopped on DRT-1231 but its log names no pin ($log)"
+  }
+  set channel [open ${prefix}_unreachable.txt a]
+  puts $channel [join [dict keys $nets] \n]
+  close $channel
+  error "DRT-1231 on [dict size $nets] nets ([join [dict keys $nets] {, }]), added to ${prefix}_unreachable.txt for the next run"
 }
 
 # Legalizes the new and resized cells with every other cell locked, routes again every net of a cell
@@ -201,8 +224,9 @@ proc eco_place_route {before name} {
     set unreachable [eco_unreachable_nets $block]
     puts "ECO: [dict size $unreachable] nets with a standard-cell pin that has no access point lose their wires"
     eco_destroy_wires $unreachable
+    eco_destroy_wires [eco_recorded_nets $block $::env(REPORTS_DIR)/$name]
     set report $::env(REPORTS_DIR)/${name}_drc.rpt
-    eco_detailed_route $block $report $::env(REPORTS_DIR)/${name}_route
+    eco_detailed_route $block $report $::env(REPORTS_DIR)/$name
     set channel [open $report]
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel

@@ -70,13 +70,17 @@ the reports kept in ``tests/cases``.
        another function, an unknown layer, a short rules table
        (``runs/kit-update-estimate.rst``)
      - each stops with its reason
-   * - the routing of the kit-update ECO (``eco_detailed_route`` in
-       ``eco/place_route.tcl``), which routes again after DRT-1231
+   * - the routing of the kit-update ECO after DRT-1231
+       (``eco_detailed_route`` in ``eco/place_route.tcl``, and
+       ``eco/route_retry.sh``)
      - a stand-in router on the frozen partition that stops on DRT-1231
-       naming a pin not in the design, and one that stops on it every time
+       naming a pin not in the design, one that stops on another error, and
+       a stand-in session that stops on DRT-1231 every time
      - ``DRT-1231 names no_such_cell/SE, which is no connected pin of the
-       design``; ``detailed routing stopped on DRT-1231 in each of 3
-       attempts``
+       design``; ``detailed routing stopped: DRT-9999``; ``route_retry:
+       w_always stopped on DRT-1231 in each of 3 runs`` (exit 1). A stand-in
+       that stops once passes on its second run, and a real pin's net goes
+       to the file and loses its wires in the next run
 
 The flow check failed on a clean checkout's global placement and the SLVT
 check on a copy of the placed partition. The others were run on the same day
