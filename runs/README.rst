@@ -7,7 +7,8 @@ and the fast corner for hold, against the flow constraints. Figures that rest
 on the typical-only SRAM model (derated by 10%) are estimates. Area is the
 standard-cell area plus the SRAMs at the partition, and the top's own
 cell area at the top. A dash means the stage did not give the
-figure.
+figure. ``history.rst`` keeps the README's longer status, issue and
+weakness notes as they stood at run T23.
 
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 Run   Level         Stage reached    WNS ps  TNS ps    Hold ps   Overflow DRC    Area um2   Record
@@ -50,6 +51,8 @@ P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0     
 T23   aphidel_hs    hold stage       -79.2   -2,533    +2.2      0        --     --         ``t23-top-partition-hold.rst``
 T23   aphidel_hs    whole sign-off   +15.1   0         -5.1      0        0      10,914     ``t23-top-partition-hold.rst``
 T23   aphidel_hs    signed off       +7.8    0         +1.1      0        0      10,914     ``t23-top-partition-hold.rst``
+P12E  tag_bank ECO  whole sign-off   +46.6   0         +10.6     0        0      --         ``kit-update-eco-partition.rst``
+T23E  aphidel_hs    ECO swap, failed --      --        --        --       1,208  --         ``kit-update-eco-top.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -132,3 +135,9 @@ final layout of the routed repair of ``0e3aa41`` (setup at SS, hold the worst
 over both modes and all corners), and its last row the whole ``signoff run
 --record`` on the final layout of the routed repair of ``0b06945``, which
 gave SIGNOFF PASS; the router's count is after its fifth pass.
+The last P12E row is the partition's ECO redone with the routing step of
+``0b847f5`` and judged again by a whole ``signoff run
+signoff/tag_bank_eco.toml --record``, with the same figures. T23E is the
+top's ECO on the frozen T23: its third swap run, with the in-session retry
+of ``0b847f5``, ended with 1,208 violations after 64 passes and has no
+timing.

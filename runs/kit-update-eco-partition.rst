@@ -1,8 +1,27 @@
 Kit-update ECO of the partition: on P11, then on P12
 ====================================================
 
-The ECO on P12
---------------
+The ECO on P12, again with a new routing step
+---------------------------------------------
+
+The ECO's routing step changed for the top (``eco/place_route.tcl`` of
+``0b847f5``: nets of pins without an access point lose their wires before
+routing, and a route that stops on DRT-1231 runs again), so make redid the
+partition's ECO from its swap stage on the same frozen copy, with the router
+on ten threads. Pin
+access left no standard-cell pin without an access point in either routing
+step, and nothing else changed: the swap's router left 1,767, 172, 136, 10
+and 0 violations (15 minutes 40 seconds, peak 12.5 GB), the repair added the
+same buffer and resized the same driver, its reroute left 100, 63, 63 and 0
+(12 minutes), and the ``check`` stage gave the figures below to the tenth of
+a ps. The whole ``signoff run signoff/tag_bank_eco.toml --record -j 3`` on
+it ended ``SIGNOFF PASS tag_bank_eco: 29 passed`` with the figures of the
+first run (setup +46.6 ps, hold +10.6 ps, 51.6 mW; IR drop 0.51% on VDD and
+0.55% on VSS; mutants 29 of 30 and control 20 of 20; lines and branches
+100%), and ``runs/signoff.csv`` did not change.
+
+The first ECO on P12
+--------------------
 
 On the new build machine the ECO ran through make (``make
 tag_bank-eco-abstract``) on a frozen copy of P12's final database (sha256
