@@ -172,6 +172,18 @@ unrouted, stops the stage. On the partition the detailed router needed about
 10 GB with two threads or four, even for 54 nets, because it works through
 the whole die in every pass.
 
+The router can stop with DRT-1231, a pin without an access point, on a net
+that the ECO did not touch, once it rips that net up near a change; the
+top's swap did so on a scan enable net in its third pass. Before routing,
+the nets of standard-cell pins that pin access leaves without a preferred
+access point lose their wires, as do the nets that earlier runs of the same
+step named in DRT-1231 (``NAME_unreachable.txt`` in the level's ECO
+reports); a net without wires is routed again from its guide. A route that
+stops on DRT-1231 adds the named nets to that file and fails, and
+``eco/route_retry.sh`` runs the step again in a new session, three runs at
+most. A second route in the same session is no retry: it starts from the
+first one's state.
+
 Repair
 ~~~~~~
 
