@@ -18,7 +18,11 @@ a ps. The whole ``signoff run signoff/tag_bank_eco.toml --record -j 3`` on
 it ended ``SIGNOFF PASS tag_bank_eco: 29 passed`` with the figures of the
 first run (setup +46.6 ps, hold +10.6 ps, 51.6 mW; IR drop 0.51% on VDD and
 0.55% on VSS; mutants 29 of 30 and control 20 of 20; lines and branches
-100%), and ``runs/signoff.csv`` did not change.
+100%), and ``runs/signoff.csv`` did not change. Its own checks passed again
+on that layout: scan shift (4 chains, 261 bits, 0 wrong), floorplan (14
+checks) and SLVT (1.6% of 18,164 cells). The retry in a new session
+(``cee9f1a``) made make redo the ECO once more, with the same router counts
+and ``check`` figures; sign-off was not run again on that one.
 
 The first ECO on P12
 --------------------

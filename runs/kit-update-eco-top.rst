@@ -80,8 +80,11 @@ in the build folder was seeded with ``net25118``, the net that run 3's log
 named, so that the next run starts where a retry would; a run from an
 empty build folder finds it itself at the cost of one stopped run.
 
-The routing change made make redo the partition's ECO twice
-(``kit-update-eco-partition.rst``); it gave the same layout each time.
+The routing changes made make redo the partition's ECO twice
+(``kit-update-eco-partition.rst``); each time its routers left the same
+violation counts after each pass and its ``check`` stage gave the same
+figures (the databases themselves were not compared). Its sign-off was run
+again after the first redo only.
 
 Not done
 --------
