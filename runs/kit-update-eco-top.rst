@@ -7,7 +7,8 @@ frozen copy of T23's final database (``build/eco/aphidel_hs/frozen``, made by
 ``view`` stage passes and its ``before`` stage timed the frozen top under the
 scaled rules at setup -16.0 ps at SS in the functional mode (7 endpoints,
 ``u_result_merge.result_victim_tag[16]``), 4 slew pins and hold met
-(``t23-top-partition-hold.rst``). No swap has yet routed to the end, so the
+(``t23-top-partition-hold.rst``); redone after ``cee9f1a`` changed the ECO's
+make rules, it gave the same table. No swap has yet routed to the end, so the
 repair, final and check stages, the ECO's sign-off and its own checks have not
 run, and there is no ECO layout picture.
 
