@@ -171,3 +171,26 @@ set_false_path -hold -from [get_ports slice_id*]
 # test bypass). Each is bounded by one core cycle, and its hold and removal checks are dropped.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Port gates of the resets
+# The synchronizers' outputs also hold the port readies and valids low from the assertion. That path
+# is bounded by one core cycle like the rest, counted after the port's own budget, which the bound
+# would otherwise take up.
+set gated_mesh [get_ports {mesh_req_ready mesh_wdat_ready mesh_rsp_valid mesh_ack_valid}]
+set gated_d2d [get_ports {d2d_tx_valid d2d_rx_credit}]
+set gated_axi [get_ports {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid}]
+if {$sdc_mode eq "shift"} {
+  set gate_budgets [list [concat $gated_mesh $gated_d2d $gated_axi] 3000]
+} else {
+  set gate_budgets [list $gated_mesh 400 $gated_d2d 500 $gated_axi 900]
+}
+foreach {ports budget} $gate_budgets {
+  set_max_delay [expr {1000 + $budget}] -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to $ports
+}
+
+# The core synchronizer lets go while rst still clears the flops behind the mesh and d2d gates, so
+# its release never changes those ports. The path is cut, and assertions in mesh_ingress,
+# mesh_egress, d2d_tx and d2d_rx check at every release that the flops are low. The AXI gates have
+# synchronizers of their own on cfg_clk beside the ports and stay timed.
+set core_release [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" *u_reset_sync.u_second]
+set_false_path -from $core_release -to [concat $gated_mesh $gated_d2d]

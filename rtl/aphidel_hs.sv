@@ -290,6 +290,7 @@ module aphidel_hs
   mesh_ingress u_mesh_ingress (
     .clk(clk),
     .rst(rst),
+    .core_rst_n(core_rst_n),
     .ready(ready),
     .slice_id(slice_id),
     .mesh_req_valid(mesh_req_valid),
@@ -789,6 +790,7 @@ module aphidel_hs
   d2d_tx u_d2d_tx (
     .clk(clk),
     .rst(rst),
+    .core_rst_n(core_rst_n),
     .slice_id(slice_id),
     .flush_start(flush_start),
     .command_valid(command_valid),
@@ -812,6 +814,7 @@ module aphidel_hs
   d2d_rx u_d2d_rx (
     .clk(clk),
     .rst(rst),
+    .core_rst_n(core_rst_n),
     .sweep_done(sweep_done),
     .flush_done(flush_done),
     .d2d_rx_valid(d2d_rx_valid),
@@ -832,6 +835,7 @@ module aphidel_hs
   mesh_egress u_mesh_egress (
     .clk(clk),
     .rst(rst),
+    .core_rst_n(core_rst_n),
     .data_valid(data_valid),
     .data_entry(data_entry),
     .data_beat(data_beat),
@@ -868,6 +872,7 @@ module aphidel_hs
   ) u_cfg_regs (
     .clk(clk),
     .rst(rst),
+    .rst_n(rst_n),
     .cfg_rst_n(cfg_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),

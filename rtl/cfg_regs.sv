@@ -13,6 +13,7 @@ module cfg_regs
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n,
   input  logic        cfg_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -80,8 +81,12 @@ module cfg_regs
   );
 
   // Configuration reset
+  // The AXI flops are cleared from the synchronizer's assertion, which follows cfg_rst_n at once,
+  // until the cfg_clk edge after its release, and their ready and valid outputs are held low by
+  // it. A pulse between two cfg_clk edges then still abandons the transfer in progress.
   logic cfg_rst_n_sync;
   logic cfg_rst;
+  logic axi_clear;
 
   reset_sync u_cfg_reset_sync (
     .clk(cfg_clk),
@@ -93,6 +98,34 @@ module cfg_regs
   always_ff @(posedge cfg_clk) begin
     cfg_rst <= !cfg_rst_n_sync;
   end
+
+  assign axi_clear = cfg_rst || !cfg_rst_n_sync;
+
+  // Core reset on cfg_clk
+  // The readies are also held low from the assertion of rst_n, since the ready flops take !rst only
+  // at cfg_clk edges. A synchronizer of its own on cfg_clk keeps the release a cfg_clk path beside
+  // the ports.
+  logic core_rst_n_sync;
+
+  reset_sync u_core_reset_sync (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(core_rst_n_sync)
+  );
+
+  // AXI outputs
+  logic awready_flop;
+  logic wready_flop;
+  logic bvalid_flop;
+  logic arready_flop;
+  logic rvalid_flop;
+
+  assign axi_awready = awready_flop && cfg_rst_n_sync && core_rst_n_sync;
+  assign axi_wready = wready_flop && cfg_rst_n_sync && core_rst_n_sync;
+  assign axi_bvalid = bvalid_flop && cfg_rst_n_sync;
+  assign axi_arready = arready_flop && cfg_rst_n_sync && core_rst_n_sync;
+  assign axi_rvalid = rvalid_flop && cfg_rst_n_sync;
 
   // AXI write channel
   logic        aw_take;
@@ -116,13 +149,13 @@ module cfg_regs
   assign bvalid_next = write_request || (axi_bvalid && !axi_bready);
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (axi_clear) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
       write_request <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      bvalid_flop <= 1'b0;
+      awready_flop <= 1'b0;
+      wready_flop <= 1'b0;
       write_word <= '0;
       write_data <= '0;
       write_strobe <= '0;
@@ -130,9 +163,9 @@ module cfg_regs
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       write_request <= write_request_next;
-      axi_bvalid <= bvalid_next;
-      axi_awready <= !rst && !aw_held_next && !write_request_next && !bvalid_next;
-      axi_wready <= !rst && !w_held_next && !write_request_next && !bvalid_next;
+      bvalid_flop <= bvalid_next;
+      awready_flop <= !rst && !aw_held_next && !write_request_next && !bvalid_next;
+      wready_flop <= !rst && !w_held_next && !write_request_next && !bvalid_next;
       if (aw_take) begin
         write_word <= axi_awaddr[11:2];
       end
@@ -154,13 +187,13 @@ module cfg_regs
   assign rvalid_next = ar_take || (axi_rvalid && !axi_rready);
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
-      axi_rvalid <= 1'b0;
-      axi_arready <= 1'b0;
+    if (axi_clear) begin
+      rvalid_flop <= 1'b0;
+      arready_flop <= 1'b0;
       axi_rdata <= '0;
     end else begin
-      axi_rvalid <= rvalid_next;
-      axi_arready <= !rst && !rvalid_next;
+      rvalid_flop <= rvalid_next;
+      arready_flop <= !rst && !rvalid_next;
       if (ar_take) begin
         axi_rdata <= read_value;
       end

@@ -11,6 +11,7 @@ module d2d_rx
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst_n,
 
   input  logic         sweep_done,
   output logic         flush_done,
@@ -195,9 +196,14 @@ module d2d_rx
   end
 
   // Receive credits
+  // The credit pulse is held low by the synchronizer's output from the assertion of rst_n, as
+  // the controller is reset with it and would otherwise keep a credit from before the reset.
   logic       credits_given;
   logic [3:0] credits_owed;
   logic [3:0] credits_due;
+  logic       credit_return;
+
+  assign d2d_rx_credit = credit_return && core_rst_n;
 
   assign credits_due = credits_owed + (sweep_done && !credits_given ? 4'd8 : 4'd0) + 4'(consumed_now) + 4'(data_pop);
 
@@ -205,12 +211,16 @@ module d2d_rx
     if (rst) begin
       credits_given <= 1'b0;
       credits_owed <= '0;
-      d2d_rx_credit <= 1'b0;
+      credit_return <= 1'b0;
     end else begin
       credits_given <= credits_given || sweep_done;
       credits_owed <= credits_due - 4'(credits_due != 0);
-      d2d_rx_credit <= credits_due != 0;
+      credit_return <= credits_due != 0;
     end
   end
+
+  // The synchronizer lets go while rst still clears the credit flop, so its release never
+  // changes the port. The SDC's false path from it to the port rests on this check.
+  assert property (@(posedge clk) $rose(core_rst_n) |-> !credit_return);
 
 endmodule

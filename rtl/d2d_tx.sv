@@ -10,6 +10,7 @@ module d2d_tx
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   core_rst_n,
   input  logic [2:0]             slice_id,
 
   input  logic                   flush_start,
@@ -48,13 +49,20 @@ module d2d_tx
 
   // The send decision arrives late, so the counters below only select
   // between sums that are ready early instead of adding it in.
+  //
+  // The controller is released with rst_n and may return credits from the
+  // next cycle on, while rst stays high for three more edges. So the count is
+  // cleared by the synchronizer's output instead, whose last asserted edge
+  // drops only the pulse register's sample of the release cycle, and the
+  // pulse register needs no reset.
+  always_ff @(posedge clk) begin
+    credit_pulse <= d2d_tx_credit;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_pulse <= 1'b0;
+    if (!core_rst_n) begin
       credit_count <= '0;
     end else begin
-      credit_pulse <= d2d_tx_credit;
       credit_count <= send ? credit_kept - 8'd1 : credit_kept;
     end
   end
@@ -262,14 +270,21 @@ module d2d_tx
 
   // A flit without a command or a beat carries zeros there, so the port never
   // shows stale or unknown fields.
+  // The valid is also held low by the synchronizer's output from the
+  // assertion of rst_n, as the controller is reset with it and holds no
+  // credit for a flit built before.
+  logic flit_valid;
+
+  assign d2d_tx_valid = flit_valid && core_rst_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      d2d_tx_valid <= 1'b0;
+      flit_valid <= 1'b0;
       command_flit_valid <= 1'b0;
       data_flit_valid <= 1'b0;
       header <= '0;
     end else begin
-      d2d_tx_valid <= send;
+      flit_valid <= send;
       command_flit_valid <= header_send;
       data_flit_valid <= data_send;
       header <= header_next;
@@ -281,6 +296,10 @@ module d2d_tx
   end
 
   assign d2d_tx_flit = {header, command_flit_valid, data_flit_valid, data_flit};
+
+  // The synchronizer lets go while rst still clears the valid flop, so its release never
+  // changes the port. The SDC's false path from it to the port rests on this check.
+  assert property (@(posedge clk) $rose(core_rst_n) |-> !flit_valid);
 
   // Completion pulses
   always_ff @(posedge clk) begin

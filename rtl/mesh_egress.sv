@@ -11,6 +11,7 @@ module mesh_egress
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst_n,
 
   input  logic         data_valid,
   input  logic [5:0]   data_entry,
@@ -55,8 +56,13 @@ module mesh_egress
   } ack_t;
 
   // Response register
+  // Both valids are also held low by the core reset synchronizer's output, which falls as soon
+  // as rst_n does, so that no beat or acknowledge is shown for a request that the reset drops.
+  logic       response_valid;
   logic       response_load;
   logic [5:0] response_entry;
+
+  assign mesh_rsp_valid = response_valid && core_rst_n;
 
   assign response_load = data_valid && (!mesh_rsp_valid || mesh_rsp_ready);
   assign data_pop = response_load;
@@ -64,19 +70,19 @@ module mesh_egress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mesh_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
       mesh_rsp_id <= '0;
       mesh_rsp_status <= '0;
       mesh_rsp_beat <= 1'b0;
       response_entry <= '0;
     end else if (response_load) begin
-      mesh_rsp_valid <= 1'b1;
+      response_valid <= 1'b1;
       mesh_rsp_id <= lookup_id;
       mesh_rsp_status <= data_status;
       mesh_rsp_beat <= data_beat;
       response_entry <= data_entry;
     end else if (mesh_rsp_ready) begin
-      mesh_rsp_valid <= 1'b0;
+      response_valid <= 1'b0;
     end
   end
 
@@ -178,21 +184,29 @@ module mesh_egress
   end
 
   // Acknowledge register
+  logic acknowledge_valid;
+
+  assign mesh_ack_valid = acknowledge_valid && core_rst_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mesh_ack_valid <= 1'b0;
+      acknowledge_valid <= 1'b0;
       mesh_ack_id <= '0;
       mesh_ack_status <= '0;
       ack_sent <= 1'b0;
     end else begin
       ack_sent <= mesh_ack_valid && mesh_ack_ready;
       if (ack_load) begin
-        mesh_ack_valid <= 1'b1;
+        acknowledge_valid <= 1'b1;
         {mesh_ack_id, mesh_ack_status} <= queue[queue_head];
       end else if (mesh_ack_ready) begin
-        mesh_ack_valid <= 1'b0;
+        acknowledge_valid <= 1'b0;
       end
     end
   end
+
+  // The synchronizer lets go while rst still clears both valid flops, so its release never
+  // changes the port. The SDC's false path from it to the port rests on this check.
+  assert property (@(posedge clk) $rose(core_rst_n) |-> !response_valid && !acknowledge_valid);
 
 endmodule

@@ -12,6 +12,7 @@ module mesh_ingress
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst_n,
   input  logic         ready,
   input  logic [2:0]   slice_id,
 
@@ -318,14 +319,27 @@ module mesh_ingress
   assign slot_complete = slot_full;
 
   // Registered ready
+  // The synchronizer's output falls as soon as rst_n does, while rst follows a cycle or two
+  // later, so it also holds both readies low from the assertion. A request or beat taken in
+  // between would be lost to the reset.
+  logic request_ready;
+  logic beat_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mesh_req_ready <= 1'b0;
-      mesh_wdat_ready <= 1'b0;
+      request_ready <= 1'b0;
+      beat_ready <= 1'b0;
     end else begin
-      mesh_req_ready <= ready && !skid_valid_next && !(&allocated_next);
-      mesh_wdat_ready <= ready;
+      request_ready <= ready && !skid_valid_next && !(&allocated_next);
+      beat_ready <= ready;
     end
   end
+
+  assign mesh_req_ready = request_ready && core_rst_n;
+  assign mesh_wdat_ready = beat_ready && core_rst_n;
+
+  // The synchronizer lets go while rst still clears both ready flops, so its release never
+  // changes the port. The SDC's false path from it to the port rests on this check.
+  assert property (@(posedge clk) $rose(core_rst_n) |-> !request_ready && !beat_ready);
 
 endmodule
