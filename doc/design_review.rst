@@ -183,7 +183,7 @@ model run by ``make model``, or a project check.
        not stated, so the table size could not be checked.
      - medium
      - The interface specification states 32 cycles as the largest round trip
-       at full rate, and the forwarding table is sized from it (about 28
+       at full rate, and the forwarding table is sized from it (about 31
        entries needed, 48 built).
      - ``+test=workload`` (dies answering after 32 cycles)
    * - 20

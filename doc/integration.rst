@@ -32,21 +32,22 @@ Resets
 ------
 
 The two resets are active low, asserted asynchronously and released through
-synchronisers inside the slice. Either may be pulsed alone at any time, except
-that ``rst_n`` must not be asserted again while the flush after a core reset
-is under way (until ``STATUS.ready`` is set, see the interface specification). Their
-release must come with ``clk`` running (and, for ``cfg_rst_n``,
-``cfg_clk_phase`` toggling).
+synchronisers inside the slice. Either may be asserted and released alone at
+any time, as a pulse of any width, except that ``rst_n`` must not be asserted
+again while the flush after a core reset is under way (until ``STATUS.ready``
+is set, see Resets in the interface specification). Their release must come
+with ``clk`` running (and, for ``cfg_rst_n``, ``cfg_clk_phase`` toggling).
 
 =============  ===============================================  ==========================
 Reset          Effect                                           Slice ready again
 =============  ===============================================  ==========================
-``rst_n``      drops all mesh and d2d traffic, clears the       after the tag sweep and the
-               core-domain registers, sweeps the tags and       flush of the eight dies,
-               flushes the eight dies                           about 300 cycles with a
+``rst_n``      drops all mesh and d2d traffic, holds the AXI    after the tag sweep and the
+               readies low, clears the core-domain registers,   flush of the eight dies,
+               sweeps the tags and flushes the eight dies       about 300 cycles with a
                                                                 32-cycle round trip
-``cfg_rst_n``  ends AXI transfers, nothing else                 a few ``cfg_clk`` cycles
-                                                                after the release
+``cfg_rst_n``  ends AXI transfers, nothing else                 at the fourth rising edge
+                                                                of ``cfg_clk`` after the
+                                                                release
 =============  ===============================================  ==========================
 
 A suitable power-up sequence is:
@@ -141,12 +142,15 @@ The slice relies on the controller for the following.
        pulses on ``d2d_tx_credit``, and send on ``d2d_rx`` only while it
        holds one of the eight receive credits
      - neither side has buffers beyond its credits
-   * - reset its link logic with ``rst_n``
-     - both ends then restart their credit counts together
+   * - reset and release its link logic with ``rst_n``
+     - both ends then restart their credit counts together. The slice
+       counts every ``d2d_tx_credit`` pulse from the first ``clk`` cycle
+       after the release
    * - answer each command within 32 cycles, from its flit on ``d2d_tx``
        to its first response on ``d2d_rx``
-     - the forwarding table is sized for this round trip at full rate.
-       Longer round trips work at a lower rate
+     - the 48-entry forwarding table keeps full rate at this round trip,
+       with spare entries for write-backs. Longer round trips work at a
+       lower rate
    * - turn a returned receive credit into a flit within about five cycles
      - the slice holds a ``DATA`` flit for about three cycles, and eight
        credits must cover the whole loop at one flit per cycle

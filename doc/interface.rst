@@ -75,7 +75,8 @@ Mesh requests
 Port                Dir    Width  Description
 ==================  =====  =====  ===================================================
 ``mesh_req_valid``  in     1      request valid
-``mesh_req_ready``  out    1      slice can take a request (a flop output)
+``mesh_req_ready``  out    1      slice can take a request (a flop output, held low
+                                  by the core reset)
 ``mesh_req_op``     in     2      0 read, 1 write, 2 and 3 are not defined
 ``mesh_req_addr``   in     46     byte address
 ``mesh_req_id``     in     12     requester's id, returned with the response
@@ -93,7 +94,8 @@ Mesh write data
 Port                 Dir    Width  Description
 ===================  =====  =====  ===================================================
 ``mesh_wdat_valid``  in     1      data beat valid
-``mesh_wdat_ready``  out    1      slice can take a beat (a flop output)
+``mesh_wdat_ready``  out    1      slice can take a beat (a flop output, held low by
+                                   the core reset)
 ``mesh_wdat_id``     in     12     id of the write that the beat belongs to
 ``mesh_wdat_last``   in     1      0 on the first beat (bytes 31:0 of the line), 1 on
                                    the second (bytes 63:32)
@@ -170,9 +172,12 @@ Port                Dir    Width  Description
 ==================  =====  =====  ===================================================
 
 The slice sends a flit only while it holds a credit, and every flit sent uses
-one. It holds no credit after ``rst_n``; the controller returns its credits
-by pulses. A flit carries a command header and a data beat, each with its
-own valid bit.
+one. It holds no credit after ``rst_n``. The controller, reset and released
+with ``rst_n``, returns credits by pulses and may start in the first ``clk``
+cycle after the release, and every pulse from that cycle on is counted. The
+slice holds at most 255 credits, so the controller must never have given more
+than 255 that the slice has not yet used. A flit carries a command header and
+a data beat, each with its own valid bit.
 
 ==========  ==================  ==================================================
 Bits        Field               Meaning
@@ -186,7 +191,7 @@ Bits        Field               Meaning
                                 returned with its data
 269         ``cmd_writeback``   the frame's dirty lines are written back first
 275:270     ``cmd_wb_entry``    entry returned with the write-back's acknowledge
-278:276     ``cmd_slice``       ``slice_id``
+278:276     ``cmd_slice``       ``slice_id`` in every command, ``FLUSH`` included
 281:279     ``cmd_bank``        bank of the frame
 289:282     ``cmd_set``         set of the frame
 293:290     ``cmd_line``        line in the sector
@@ -251,24 +256,26 @@ Bits        Field            Meaning
 ==========  ===============  =====================================================
 
 The slice has a receive buffer of eight flits and gives the controller eight
-credits after a core reset. Every flit uses one credit, and the slice returns
-the credit when the flit has been consumed: a ``DATA`` flit when its beat
-leaves the buffer for the ``mesh_rsp`` output register, an acknowledge within
-three cycles of its arrival. At most one credit is returned per cycle, so
-owed credits are returned one a cycle, in no set order, with no idle cycle
+credits after a core reset. Every flit uses one credit. The credit of a
+``DATA`` flit is returned when its beat leaves the buffer for the ``mesh_rsp``
+output register, and that of any other flit (an acknowledge, a ``DATA`` or
+``WB_ACK`` flit discarded during the flush, or a flit of ``rsp_type`` 3)
+within three cycles of its arrival. At most one credit is returned per cycle,
+so owed credits are returned one a cycle, in no set order, with no idle cycle
 while any is owed. An acknowledge's credit can therefore come a few cycles
 late while beats are leaving. The controller may send a flit only while it
-holds a credit. The two ``DATA``
-flits of one command come beat 0 first.
+holds a credit. The two ``DATA`` flits of one command come beat 0 first.
 
 Largest die round trip
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The full request rate is required while every command is answered within 32
-cycles, counted from the cycle in which its flit is on ``d2d_tx`` to the cycle
-in which its first response flit (``DATA`` or ``WB_ACK``) is on ``d2d_rx``.
-Longer round trips are served correctly at a lower rate, because the
-forwarding table then runs out of entries.
+With the 48 forwarding-table entries built, the slice keeps the full request
+rate while every command is answered within 32 cycles, counted from the cycle
+in which its flit is on ``d2d_tx`` to the cycle in which its first response
+flit (``DATA`` or ``WB_ACK``) is on ``d2d_rx``. This needs at least about 31
+entries. The smaller accepted tables keep full rate up to about 35 cycles
+(32 entries) and 18 cycles (24 entries). Longer round trips are served
+correctly at a lower rate, because the table then runs out of entries.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -280,7 +287,8 @@ A standard AXI4-Lite slave with 12-bit addresses and 32-bit data, timed on
 ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The slice takes one write at a
 time (address and data may come in either order) and one read at a time.
-Addresses not in the register map read 0 and ignore writes, with response
+Address bits 1:0 are ignored, so every access decodes by word. Addresses not
+in the register map read 0 and ignore writes, with response
 ``OKAY``. Byte strobes are honoured for writable fields. Protection bits are
 not used and have no ports.
 
@@ -317,23 +325,24 @@ Offset        Name                 Type  Fields
 ``0x01C``     ``DROPPED_BEATS``    RW1C  [15:0] write beats dropped, saturating
 ``0x020``     ``DECODE_ERRORS``    RW1C  [15:0] requests answered ``DECERR``,
                                          saturating
-``0x030``     ``ECC_INJECT``       RW    [1:0] 0 off, 1 flip one bit, 2 flip two
-                                         bits, 3 as 0; see below
+``0x030``     ``ECC_INJECT``       RW    [1:0] 0 and 3 off, 1 flip one bit, 2 flip
+                                         two bits; see below
 ============  ===================  ====  ===========================================
 
 RW1C: a write clears each bit whose written value is 1, within the bytes
-that the strobes enable. Writing ``0xFFFF`` clears a counter, and writing 1 to
-bit 0 of ``ECC_LOG`` clears the log so that the next uncorrectable entry is
-recorded.
-All registers except ``ID`` and ``CONFIG`` are in the core domain and are
-cleared by ``rst_n``.
+that the strobes enable. Writing ``0xFFFF`` clears a counter. Writing 1 to
+bit 0 of ``ECC_LOG`` clears ``valid``, so that the next uncorrectable entry is
+recorded. Bank, set and way keep their values unless their bits are written
+with 1, and they mean nothing while ``valid`` is 0. All registers except
+``ID`` and ``CONFIG`` are in the core domain and are cleared by ``rst_n``.
 
 ``ECC_INJECT`` arms an error for the next tag write. The first lookup issued
-after the register becomes non-zero carries the mode to its bank and clears
+after the register is set to 1 or 2 carries the mode to its bank and clears
 the register. If that lookup writes its tag entry, the entry is stored with
 bit 0 (mode 1) or bits 0 and 1 (mode 2) inverted. Bits 0 and 1 are tag bits,
 so the next lookup of that set corrects the entry (mode 1) or finds it
-uncorrectable (mode 2). A lookup that writes nothing uses up the request.
+uncorrectable (mode 2). A lookup that writes nothing uses up the request. A
+value of 3 arms nothing, reads back 3 and is not cleared by a lookup.
 
 Normal operation
 ----------------
@@ -425,14 +434,17 @@ errors                            ``DECERR`` and ``TAGERR`` are on the acknowled
 Resets
 ------
 
-``rst_n`` alone resets the core domain. From two cycles after it is asserted
-until the slice is ready again, ``mesh_req_ready``, ``mesh_wdat_ready``,
-``mesh_rsp_valid`` and ``mesh_ack_valid`` are low. ``d2d_tx_valid`` and
-``d2d_rx_credit`` are low from then until the sweep has ended, and carry
-only the flush traffic until the slice is ready. The AXI ready signals are
-low while it is asserted. Every request
-in flight is dropped without a response. After the release, which is
-synchronised inside the slice, the slice:
+Either reset may be asserted and released at any time, as a pulse of any
+width, with the one limit on ``rst_n`` during the flush given below.
+
+``rst_n`` alone resets the core domain. From its assertion,
+``mesh_req_ready``, ``mesh_wdat_ready``, ``mesh_rsp_valid``,
+``mesh_ack_valid``, ``d2d_tx_valid``, ``d2d_rx_credit``, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low, and no request, write beat or AXI
+transfer is taken. They are held low by the core reset synchroniser, which
+is asserted with ``rst_n`` and released with the second rising edge of
+``clk`` after the release of ``rst_n``. Every request in flight is dropped
+without a response. After the release the slice:
 
 1. clears every tag entry to invalid with a valid code and clears the
    pseudo-LRU state (256 cycles);
@@ -442,21 +454,26 @@ synchronised inside the slice, the slice:
 3. raises ``mesh_req_ready`` and ``mesh_wdat_ready``, and sets
    ``STATUS.ready``.
 
+From the release until the slice is ready, the mesh ready and valid outputs
+stay low and d2d carries only this flush traffic (the eight ``FLUSH`` flits
+and the receive credits). The core-domain registers read their reset values
+from the first AXI transfer after the release.
+
 Responses to commands sent before the reset therefore never complete new
 requests. A ``FLUSH_ACK`` carries nothing that tells one flush from another,
 so ``rst_n`` must not be asserted again while a flush is under way, that is
 from the end of the sweep until ``STATUS.ready`` is set. A second reset in
 that window can leave a ``FLUSH_ACK`` of the interrupted flush in flight,
 which the next flush would count, and the slice could become ready before an
-old ``DATA`` flit has arrived. The core-domain registers read their reset values from the first
-AXI transfer after the release.
+old ``DATA`` flit has arrived.
 
-``cfg_rst_n`` alone resets only the AXI4-Lite interface. While it is asserted
-the AXI ready and valid outputs are low. A transfer in progress is abandoned
-without a response. Traffic on the mesh and d2d ports goes on, and the
-core-domain registers keep their values. ``axi_awready`` and ``axi_arready``
-rise with the fourth rising edge of ``cfg_clk`` after the release and stay
-high until the first transfer, which is served normally.
+``cfg_rst_n`` alone resets only the AXI4-Lite interface. From its assertion
+the AXI ready and valid outputs are low, and a transfer in progress is
+abandoned without a response. Traffic on the mesh and d2d ports goes on, and
+the core-domain registers keep their values. ``axi_awready`` and
+``axi_arready`` rise with the fourth rising edge of ``cfg_clk`` after the
+release, and no transfer is taken before that edge. They stay high until the
+first transfer, which is served normally.
 
 The slice drives no output to an unknown value after either reset.
 

@@ -565,37 +565,43 @@ Sizes of tables and queues
 The forwarding table is sized from the die round trip ``R``, the number of
 cycles from a command flit on ``d2d_tx`` to its first response flit on
 ``d2d_rx``. A read's line entry is held from issue in cycle 1 until beat 1 is
-accepted on ``mesh_rsp``, about ``11 + R`` cycles. Each request holds a
-write-back reservation from cycle 1 to cycle 7, about 6 cycles. At one request
-per cycle with half reads, the entries in use are::
+accepted on ``mesh_rsp``, about ``12 + R`` cycles. Each request holds a
+write-back reservation from cycle 1 to cycle 7, about 6 cycles, and a read
+issues only while two entries are free. At one request per cycle with half
+reads, the entries needed come to about::
 
-    entries = 0.5 x (11 + R) + 6
+    entries = 0.5 x (12 + R) + 8.5
 
-The interface specification states 32 cycles as the largest round trip at
-full rate, which gives 27.5, about 28 entries. The first synthesis of both
-levels came to about 152,000 cells with 32 entries, well below the 225,000
-planned, so we build ``FWD_ENTRIES = 48``, the accepted value nearest that
-total. The spare entries carry dirty evictions and longer round trips.
+The constant is fitted to the rates in the table below. The interface
+specification asks for full rate up to ``R = 32``, which needs about 31
+entries, and 32 entries carry full rate up to about ``R = 35``. The first
+synthesis of both levels came to about 152,000 cells with 32 entries, well
+below the 225,000 planned, so we build ``FWD_ENTRIES = 48``, the accepted
+value nearest that total. The spare entries carry dirty evictions and longer
+round trips.
 
-=================  ==========================================
-``FWD_ENTRIES``    Largest ``R`` at full rate
-=================  ==========================================
-24                 25 cycles
-32                 41 cycles
-48                 73 cycles
-=================  ==========================================
+The slice reaches the rates below with reads and writes alternating, banks in
+turn, no bank and set used again within 2,048 requests, no write-backs,
+responses always taken, and every command answered after exactly ``R``
+cycles.
 
-The formula counts no write-backs. A dirty victim keeps its entry for about
-``R + 2`` cycles more, until its ``WB_ACK``. At ``R = 32`` the twenty spare
-entries of the 48-entry table carry about one dirty eviction in every two
-requests before the table limits the rate. These figures are estimates from the
-pipeline above.
+=================  ==============================================================
+``FWD_ENTRIES``    Requests per thousand cycles
+=================  ==============================================================
+24                 1000 up to ``R = 18``, then 941 at 20, 872 at 25, 750 at 32
+48                 1000 up to ``R = 66``, then 976 at 68, 930 at 72, 919 at 73
+=================  ==============================================================
+
+A dirty victim keeps its entry for about ``R + 2`` cycles more, until its
+``WB_ACK``. By the formula, at ``R = 32`` the seventeen spare entries of the
+48-entry table carry about one dirty eviction in every two requests before
+the table limits the rate.
 
 =========================  ======  =================  ===================================
 Structure                  Size    In use at full     Basis
                                    rate (estimate)
 =========================  ======  =================  ===================================
-Forwarding table           48      about 28           formula above, ``R = 32``
+Forwarding table           48      about 31           formula above, ``R = 32``
 Command-queue credits      16      about 7            held from cycle 1 until the header
                                                       leaves in cycle 8
 Acknowledge-queue credits  16      about 8            6 cycles for a read, about 10 for
@@ -682,8 +688,10 @@ Core reset
 ``rst_n`` resets the core domain. The synchronised reset is registered once
 at the top (``rst``), once more in a flop for each bank along the spine, and
 again inside each bank. While it is asserted all requests in flight are
-dropped, the table, queues and buffers are cleared, and the ports listed in
-the interface specification (section Resets) stay low. After the release:
+dropped and the table, queues and buffers are cleared. The ports listed in
+the interface specification (section Resets) are gated by the synchroniser's
+output itself, so they are low from the assertion of ``rst_n``. After the
+release:
 
 1. Each bank writes the reset entry into all eight ways of one set per cycle,
    256 cycles in all, clears its pseudo-LRU bits and raises ``init_done``.
