@@ -181,9 +181,31 @@ if {[catch {
     set_false_path -through $chain_pins
     puts "func: [llength $chain_pins] partition scan input pins cut, as the SDC cuts them"
   }
+  # Clock gates in shift (free_scan_enable)
+  if {$mode eq "shift"} {
+    if {![info exists ::core_clock]} {
+      error "the SDC set no core_clock to count the scan_en budget from"
+    }
+    free_scan_enable $::core_clock
+  }
   if {$parasitics ne "none"} {
     set_propagated_clock [all_clocks]
   }
+
+  # Untimed endpoints
+  # The SDC cuts hold from the strap and the asynchronous resets, and func cuts the chains across the
+  # spine (above). Only the endpoints that those cuts reach may go without a check on the side cut.
+  set cut_ports [get_ports {slice_id* rst_n cfg_rst_n}]
+  set cuts [list "hold cut from slice_id and the resets" min \
+    [sta::get_fanout -from $cut_ports -endpoints_only -flat]]
+  if {$mode eq "func"} {
+    lappend cuts "chain ends cut" {max min} \
+      [concat [get_ports scan_out*] [sta::get_fanout -from $chain_pins -endpoints_only -flat]]
+  }
+  set untimed [check_endpoints $cuts]
+  set file [open $out/${mode}_${corner}_untimed.txt w]
+  puts $file [join $untimed \n]
+  close $file
 
   # Slack
   set negative 0
@@ -203,6 +225,9 @@ if {[catch {
   fail "could not run: $message"
 }
 
+if {[llength $untimed]} {
+  fail "[llength $untimed] endpoint checks untimed, first [join [lrange $untimed 0 4] {, }], all in $out"
+}
 if {$negative} {
   fail "negative slack: [join $figures {, }] ps, paths in $out"
 }

@@ -36,6 +36,17 @@ if {[catch {
   read_spef $top_spef
   set ::clock_tree_built 1
   read_sdc $sdc
+  # In shift mode the SDC chose its registers with the clock gates shut (free_scan_enable), so the
+  # registers behind them were missing from the mean. Each clock's register is chosen again with
+  # scan_en free.
+  if {$mode eq "shift"} {
+    free_scan_enable
+    set clocks [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]]
+    array unset ::clock_arrival::chosen
+    foreach clock $clocks {
+      at_mean_arrival $clock
+    }
+  }
   set lines {}
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin
