@@ -185,6 +185,17 @@ SDC          constraints of ``aphidel_hs`` for ``func`` and ``shift``, each
              sourcing the common ``aphidel_hs.sdc`` beside it
 ===========  =============================================================
 
+Every arc of the Liberty views is taken against ``clk``, the AXI4-Lite
+ports' too. Inside the slice those ports are timed on ``cfg_clk``, which is
+``clk`` passed by a clock gate every second cycle, and the views are written
+with ``clk`` through that gate, so each AXI arc includes the gate's delay. An
+AXI path therefore has two ``clk`` cycles for setup and none added for hold,
+as the SDC states with ``cfg_clk``. The 28 inputs that nothing reads (AXI
+address bits 1:0, write data bits 31:16 and strobes 3:2, and
+``mesh_req_addr[5:0]``) and the 16 outputs tied to a constant (``axi_bresp``,
+``axi_rresp`` and the 12 bits of ``axi_rdata`` that no register sets) have no
+arc. ``make handoff`` stops on any other signal pin without one.
+
 Each Liberty view is written by OpenROAD's ``write_timing_model`` in a
 session of its own, with only that corner's libraries loaded, from the
 routed database and its extracted parasitics. With several corners loaded

@@ -42,6 +42,15 @@ the reports kept in ``tests/cases``.
    * - ``scripts/flat_timing.tcl`` with ``scripts/port_reference.tcl``
      - run T23 with the partition's view named at a path that does not exist
      - ``FAIL flat_timing shift ff could not run: port reference: FAIL port_reference shift ff: missing ...``
+   * - the endpoint check of ``scripts/flat_timing.tcl``
+       (``check_endpoints`` in ``scripts/flat_libraries.tcl``)
+     - a scan flop behind an ICG with ``scan_en`` held at 1, as the shift SDC
+       holds it, and a flop on a clock that no constraint defines
+       (``tests/flat_timing``), both with positive worst slack
+     - ``FAIL held: 6 untimed, first scan_out (setup), scan_out (hold),
+       u_gated/D (setup) ...`` and ``FAIL stray: 6 untimed, first stray_q
+       (setup) ...``; with ``scan_en`` left free, as shift mode now times
+       it, the gated flop has a slack and the case passes
    * - ``scripts/ir_sum.py``
      - two reports whose drops add to 20.1 mV (``tests/cases``)
      - ``FAIL ir_sum ... 20.10 mV (3.19% of 0.63 V)``
@@ -57,6 +66,17 @@ the reports kept in ``tests/cases``.
    * - the input limit of ``flow/common/abstract.tcl``
      - a view with no signal input pin
      - ``no input pin found ... to limit``, the session stops
+   * - ``scripts/check_liberty_arcs.py`` in ``scripts/handoff.sh``
+     - the top's views written from its placed database with ``cfg_clk``
+       generated at the clock gate, as the flow SDC has it; a good view with
+       the arcs of ``axi_awvalid`` removed; a netlist in which
+       ``axi_wdata[31]``, which nothing loads, drives ``axi_bresp[1]``
+     - ``FAIL ... 71 of 1428 signal pins without a setup or hold check
+       (input) or clock-to-output arc (output): axi_arvalid axi_awvalid ...``
+       at each corner, ``1 of 1428 ... axi_awvalid`` and ``2 of 1428 ...
+       axi_bresp[1] axi_wdata[31]``; ``scripts/handoff.sh`` stops. The views
+       written with ``clk`` through the gate pass (1,384 pins with their
+       arcs, 28 inputs without a load, 16 outputs on tie cells)
    * - the testbench's ``ecc_sweep``, ``reset_core`` pulse and the scan bench's
        ``scan_en`` check
      - decoders and a reset copy changed by hand, ``scan_en`` moved late or

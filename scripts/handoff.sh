@@ -17,6 +17,7 @@ views() {
 
   cp "$top/results/6_final.v" "$out/netlist/aphidel_hs.v"
   cp "$bank/results/6_final.v" "$out/netlist/tag_bank.v"
+  python3 scripts/check_liberty_arcs.py --netlist "$out/netlist/aphidel_hs.v" "$out"/lib/aphidel_hs_{SS,TT,FF}.lib
 
   # One extraction serves SS, TT and FF: the kit has one set of RC rules for every corner.
   for corner in SS TT FF; do

@@ -12,10 +12,29 @@ ABSTRACT_LIBS_SS = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 ABSTRACT_LIBS_TT = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 ABSTRACT_LIBS_FF = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# cfg_clk in the top's views
+# write_timing_model makes a port's arcs only against clocks defined on a port, so the registers of
+# cfg_clk, which the flow SDC generates at the output of the ICG in cfg_regs, would give the AXI ports
+# none. The top's views drop cfg_clk and let clk pass the gate, and the AXI budgets count from clk with
+# the two clk cycles of a cfg_clk period stated as multicycles (the arcs do not depend on them). The
+# hold cut into cfg_clk goes with it, since a view's session loads one corner.
+ABSTRACT_VIEWS_SDC = $(ABSTRACT_DIR)/$(DESIGN_NAME)_views.sdc
+ABSTRACT_AXI_INPUTS = [get_ports -filter "direction == input" axi_*]
+ABSTRACT_AXI_OUTPUTS = [get_ports -filter "direction == output" axi_*]
+ABSTRACT_SDC_aphidel_hs = sed -i -e '/create_generated_clock -name cfg_clk /d' -e '/\[get_clocks cfg_clk\]/d' \
+		-e 's/at_mean_arrival cfg_clk\]/at_mean_arrival clk]/' \
+		-e '$$a set_multicycle_path 2 -setup -from $(ABSTRACT_AXI_INPUTS)' \
+		-e '$$a set_multicycle_path 1 -hold -from $(ABSTRACT_AXI_INPUTS)' \
+		-e '$$a set_multicycle_path 2 -setup -to $(ABSTRACT_AXI_OUTPUTS)' \
+		-e '$$a set_multicycle_path 1 -hold -to $(ABSTRACT_AXI_OUTPUTS)' $(ABSTRACT_VIEWS_SDC) \
+	&& if grep -v '^ *\#' $(ABSTRACT_VIEWS_SDC) | grep -w cfg_clk; then \
+		echo "FAIL $(ABSTRACT_VIEWS_SDC) still names cfg_clk"; exit 1; fi
+
 .PHONY: do-abstract
 do-abstract:
 	mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(ABSTRACT_DIR)/$(DESIGN_NAME)_views.sdc
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(ABSTRACT_VIEWS_SDC)
+	$(ABSTRACT_SDC_$(DESIGN_NAME))
 	for corner in SS TT FF; do \
 		case $$corner in \
 			SS) libs="$(ABSTRACT_LIBS_SS)" ;; \
