@@ -221,6 +221,6 @@ module d2d_rx
 
   // The synchronizer lets go while rst still clears the credit flop, so its release never
   // changes the port. The SDC's false path from it to the port rests on this check.
-  assert property (@(posedge clk) $rose(core_rst_n) |-> !credit_return);
+  assert property (@(posedge clk) !$rose(core_rst_n) || !credit_return);
 
 endmodule

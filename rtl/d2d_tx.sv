@@ -299,7 +299,7 @@ module d2d_tx
 
   // The synchronizer lets go while rst still clears the valid flop, so its release never
   // changes the port. The SDC's false path from it to the port rests on this check.
-  assert property (@(posedge clk) $rose(core_rst_n) |-> !flit_valid);
+  assert property (@(posedge clk) !$rose(core_rst_n) || !flit_valid);
 
   // Completion pulses
   always_ff @(posedge clk) begin

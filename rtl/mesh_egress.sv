@@ -207,6 +207,6 @@ module mesh_egress
 
   // The synchronizer lets go while rst still clears both valid flops, so its release never
   // changes the port. The SDC's false path from it to the port rests on this check.
-  assert property (@(posedge clk) $rose(core_rst_n) |-> !response_valid && !acknowledge_valid);
+  assert property (@(posedge clk) !$rose(core_rst_n) || !(response_valid || acknowledge_valid));
 
 endmodule

@@ -340,6 +340,6 @@ module mesh_ingress
 
   // The synchronizer lets go while rst still clears both ready flops, so its release never
   // changes the port. The SDC's false path from it to the port rests on this check.
-  assert property (@(posedge clk) $rose(core_rst_n) |-> !request_ready && !beat_ready);
+  assert property (@(posedge clk) !$rose(core_rst_n) || !(request_ready || beat_ready));
 
 endmodule

@@ -25,8 +25,14 @@ the reports kept in ``tests/cases``.
      - the placed partition with 30% of its cells moved to SLVT
      - ``FAIL SLVT share 30.6% of 16176 cells, at most 25%``
    * - ``scripts/xcheck_reset.sh``
-     - the RTL with the reset of ``mesh_ack_valid`` removed (patch in ``tests/cases``)
-     - ``FAIL``, 666 unknown or missing control values
+     - the RTL with the reset of the flop behind ``mesh_ack_valid`` removed (patch in ``tests/cases``)
+     - ``FAIL``, 661 unknown or missing control values
+   * - the assertions in ``mesh_ingress``, ``mesh_egress``, ``d2d_tx`` and
+       ``d2d_rx`` that the port flops are low when the core reset
+       synchronizer lets go
+     - ``mesh_ingress`` with ``request_ready`` set instead of cleared by
+       ``rst``, in a short Verilator harness that releases the reset
+     - ``Assertion failed`` at the release; the unchanged module passes
    * - ``scripts/scan_shift.sh``
      - the partition netlist with two scan connections swapped
      - ``FAIL``, 245 flops on no chain
@@ -116,8 +122,7 @@ floorplan check                P6 final partition (14 checks), T4 placed top
                                (17 checks), T14 and T16 final top (17 checks)
 SLVT check                     P6 (1.6%), T4 (2.8%), T14 final (2.8%), T16
                                final (2.9%)
-four-state check               the RTL (666 cycles, no unknown control output;
-                               668 cycles in ``make signoff`` of T16)
+four-state check               the RTL (668 cycles, no unknown control output)
 scan shift simulation          the placed partition (4 chains of 653 or 654
                                flops); the top's final netlist of run T14,
                                linked with the partition's final netlist (32
