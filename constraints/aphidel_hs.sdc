@@ -194,3 +194,10 @@ foreach {ports budget} $gate_budgets {
 # synchronizers of their own on cfg_clk beside the ports and stay timed.
 set core_release [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" *u_reset_sync.u_second]
 set_false_path -from $core_release -to [concat $gated_mesh $gated_d2d]
+
+# test_mode is held by case analysis in both sign-off modes, at 0 in func and 1 in shift, so its
+# paths through the reset bypass to the gated ports are timed in neither. The flow leaves it free
+# for hold repair, and cuts its setup to those ports, which no repair could meet in one core cycle.
+if {$sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports test_mode] -to [concat $gated_mesh $gated_d2d $gated_axi]
+}

@@ -685,10 +685,14 @@ or none.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` resets the core domain. The synchronised reset is registered once
-at the top (``rst``), once more in a flop for each bank along the spine, and
-again inside each bank. While it is asserted all requests in flight are
-dropped and the table, queues and buffers are cleared. The ports listed in
+``rst_n`` resets the core domain. The synchronised reset is held for one
+more edge and registered once at the top (``rst``), once more in a flop for
+each bank along the spine, and again inside each bank. The banks thus see
+the reset a cycle after the head. A pulse of ``rst_n`` between two edges
+leaves the synchroniser asserted at two edges only, and the extra edge keeps
+a bank from returning a result for a lookup that the head has already
+dropped. While the reset is asserted all requests in flight are dropped and
+the table, queues and buffers are cleared. The ports listed in
 the interface specification (section Resets) are gated by the synchroniser's
 output itself, so they are low from the assertion of ``rst_n``. After the
 release:

@@ -257,8 +257,20 @@ module aphidel_hs
     .rst_n_sync(core_rst_n)
   );
 
+  // A pulse of rst_n between two clk edges leaves the synchronizer asserted at two edges only, and
+  // a bank, whose pipeline takes the reset a cycle after the head's, then still returns a result for
+  // a lookup that the head has dropped. Every copy of the reset is held for one more edge.
+  logic core_rst_held;
+  logic core_rst_n_held;
+
   always_ff @(posedge clk) begin
-    rst <= !core_rst_n;
+    core_rst_held <= !core_rst_n;
+  end
+
+  assign core_rst_n_held = core_rst_n && !core_rst_held;
+
+  always_ff @(posedge clk) begin
+    rst <= !core_rst_n_held;
   end
 
   // Bank resets
@@ -268,7 +280,7 @@ module aphidel_hs
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_reset
     reset_copy u_reset_copy (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_rst_n_held),
       .rst(bank_reset[bank])
     );
   end

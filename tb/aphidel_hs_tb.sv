@@ -4,8 +4,8 @@
 module aphidel_hs_tb;
   import aphidel_hs_model::*;
 
-  localparam longint RESET_GRACE = 4;
-  localparam longint CFG_RESET_GRACE = 8;
+  localparam longint POWER_UP_GRACE = 4;
+  localparam longint CFG_POWER_UP_GRACE = 8;
   localparam longint STALL_LIMIT = 3000;
   localparam logic [1:0] OP_READ = 2'd0;
   localparam logic [1:0] OP_WRITE = 2'd1;
@@ -246,6 +246,13 @@ module aphidel_hs_tb;
   bit released_once = 1'b0;
   longint reset_cycle = 0;
   longint release_cycle = -1;
+  realtime core_fall_time = -1.0;
+  realtime core_fall_handled = -1.0;
+  longint core_fall_cycle = 0;
+  longint core_rise_cycle = 0;
+  longint core_assert_at = -1;
+  longint core_release_at = -1;
+  bit core_asserted_here = 1'b0;
   bit slice_ready = 1'b0;
   longint ready_cycle = 0;
   bit flush_sent [8];
@@ -256,7 +263,15 @@ module aphidel_hs_tb;
   longint last_flush_ack_cycle = 0;
   bit flush_executed [8];
   bit cfg_in_reset = 1'b1;
+  bit cfg_released_once = 1'b0;
   longint cfg_reset_cycle = 0;
+  realtime cfg_fall_time = -1.0;
+  realtime cfg_fall_handled = -1.0;
+  longint cfg_fall_cycle = 0;
+  longint cfg_assert_at = -1;
+  longint cfg_release_at = -1;
+  bit cfg_asserted_here = 1'b0;
+  bit axi_reset_seen = 1'b0;
   bit cfg_edge_next = 1'b0;
   int cfg_release_edges = 0;
   bit cfg_release_watch = 1'b0;
@@ -278,6 +293,7 @@ module aphidel_hs_tb;
   bit ack_hold = 1'b0;
   bit ready_waits_for_valid = 1'b0;
   bit beats_hold = 1'b0;
+  bit mesh_through_reset = 1'b0;
   int expected_dropped_beats = 0;
   int expected_decode_errors = 0;
   int accepted_count = 0;
@@ -336,8 +352,10 @@ module aphidel_hs_tb;
   logic [21:0] slow_victim_tag;
   int slow_victim_delay = 0;
   int tx_credit_budget = 16;
+  int tx_grant_delay = 8;
   int tx_credits_to_grant = 0;
   longint tx_grant_start = 0;
+  longint tx_flits_at_release = 0;
   longint tx_credit_returns [$];
   int tx_credit_delay_low = 1;
   int tx_credit_delay_high = 1;
@@ -887,8 +905,7 @@ module aphidel_hs_tb;
       command.data = '0;
       command.beats = 0;
       command.abandoned = 1'b0;
-      // A command sent just after rst_n asserts belongs to no request, so its answers are ignored
-      command.epoch = (core_in_reset && op != CMD_FLUSH) ? -1 : epoch;
+      command.epoch = epoch;
       command.execute_at = cycle;
       owner = null;
 
@@ -914,9 +931,9 @@ module aphidel_hs_tb;
           end
         end
       end else if (core_in_reset) begin
-        if (release_cycle >= 0 || cycle >= reset_cycle + RESET_GRACE) begin
-          fail("command other than FLUSH while the slice is not ready");
-        end
+        fail($sformatf("command other than FLUSH while the slice is not ready (rst_n %s in cycle %0d)",
+                       release_cycle >= 0 ? "released" : "asserted",
+                       release_cycle >= 0 ? release_cycle : reset_cycle));
       end else begin
         write_on_link = null;
         check_command(flit);
@@ -1318,10 +1335,14 @@ module aphidel_hs_tb;
   // Reset of the core domain as the bench sees it
   function automatic void core_reset_asserted();
     core_in_reset = 1'b1;
-    reset_cycle = cycle;
+    reset_cycle = core_fall_time >= 0.0 ? core_fall_cycle : cycle;
     release_cycle = -1;
+    rsp_pending_previous = 1'b0;
+    ack_pending_previous = 1'b0;
     slice_ready = 1'b0;
     epoch++;
+    // The beats are marked from this loop, not from the dropped flag in a loop after it, because
+    // the simulator may move such a loop ahead of this one.
     foreach (outstanding[id]) begin
       outstanding[id].dropped = 1'b1;
       if (outstanding[id].op == OP_READ && read_in_flight.exists(outstanding[id].line_address)) begin
@@ -1329,13 +1350,13 @@ module aphidel_hs_tb;
       end
       outstanding[id].done = 1'b1;
       release_id(outstanding[id]);
-    end
-    outstanding.delete();
-    foreach (beat_queue[i]) begin
-      if (beat_queue[i].owner != null && beat_queue[i].owner.dropped) begin
-        beat_queue[i].stray = 1'b1;
+      foreach (beat_queue[i]) begin
+        if (beat_queue[i].owner == outstanding[id]) begin
+          beat_queue[i].stray = 1'b1;
+        end
       end
     end
+    outstanding.delete();
     line_queue.delete();
     claims.delete();
     entries.delete();
@@ -1367,39 +1388,98 @@ module aphidel_hs_tb;
   endfunction
 
   function automatic void core_reset_released();
-    release_cycle = cycle;
+    release_cycle = core_rise_cycle;
     released_once = 1'b1;
     // No beat comes for a WRITE cut off by the reset, and its die drops it at the FLUSH
     tx_owed.delete();
     tx_available = 0;
     tx_credits_to_grant = tx_credit_budget;
-    tx_grant_start = cycle + 8;
+    tx_grant_start = release_cycle + longint'(tx_grant_delay);
     tx_credit_returns.delete();
+    tx_flits_at_release = tx_flit_count;
   endfunction
 
-  // Output checks that hold while a reset is active
-  function automatic void check_reset_outputs();
-    if (!rst_n && cycle >= reset_cycle + RESET_GRACE) begin
-      if (mesh_req_ready || mesh_wdat_ready || mesh_rsp_valid || mesh_ack_valid || d2d_tx_valid ||
-          d2d_rx_credit) begin
-        fail("mesh or d2d handshake output high while rst_n is asserted");
+  // A choice between two texts of different lengths, which a conditional operator would pad
+  function automatic string either(bit condition, string chosen, string other);
+    if (condition) begin
+      return chosen;
+    end
+    return other;
+  endfunction
+
+  // Names of the reset-controlled outputs that are high
+  function automatic string outputs_high(bit core_ports, bit axi_readies, bit axi_valids);
+    string names;
+    names = "";
+    if (core_ports) begin
+      if (mesh_req_ready) names = {names, ", mesh_req_ready"};
+      if (mesh_wdat_ready) names = {names, ", mesh_wdat_ready"};
+      if (mesh_rsp_valid) names = {names, ", mesh_rsp_valid"};
+      if (mesh_ack_valid) names = {names, ", mesh_ack_valid"};
+      if (d2d_tx_valid) names = {names, ", d2d_tx_valid"};
+      if (d2d_rx_credit) names = {names, ", d2d_rx_credit"};
+    end
+    if (axi_readies) begin
+      if (axi_awready) names = {names, ", axi_awready"};
+      if (axi_wready) names = {names, ", axi_wready"};
+      if (axi_arready) names = {names, ", axi_arready"};
+    end
+    if (axi_valids) begin
+      if (axi_bvalid) names = {names, ", axi_bvalid"};
+      if (axi_rvalid) names = {names, ", axi_rvalid"};
+    end
+    return names == "" ? "" : names.substr(2, names.len() - 1);
+  endfunction
+
+  // Outputs around a reset, low from its assertion. At the falling edge the outputs are read
+  // before an assertion made at that edge has acted, so the check a quarter period later covers
+  // that cycle. At power-up nothing is judged before the clock has run a few cycles.
+  function automatic void check_reset_outputs(bit late);
+    string names;
+    string point;
+    bit core_asserted;
+    bit cfg_asserted;
+    longint asserted_cycle;
+    point = either(late, "a quarter period after the falling edge", "at the falling edge");
+
+    // Core reset
+    core_asserted = !rst_n || core_fall_time > core_fall_handled;
+    asserted_cycle = core_fall_time > core_fall_handled ? core_fall_cycle : reset_cycle;
+    if ((!late && core_asserted_here) || (!released_once && cycle < POWER_UP_GRACE)) begin
+      core_asserted = 1'b0;
+    end
+    if (core_asserted) begin
+      names = outputs_high(1'b1, 1'b1, 1'b0);
+      if (names != "") begin
+        fail($sformatf("%s high %s of cycle %0d, with rst_n asserted in cycle %0d", names, point, cycle,
+                       asserted_cycle));
+      end
+    end else if (rst_n && core_in_reset) begin
+      if (mesh_rsp_valid || mesh_ack_valid) begin
+        fail($sformatf("%s high %s of cycle %0d, after the release of rst_n and before the slice is ready",
+                       either(mesh_rsp_valid, "mesh_rsp_valid", "mesh_ack_valid"), point, cycle));
+      end
+      if ((mesh_req_ready || mesh_wdat_ready) && flush_acks < 8) begin
+        fail($sformatf("%s high %s of cycle %0d, before the flush finished (%0d FLUSH_ACKs)",
+                       either(mesh_req_ready, "mesh_req_ready", "mesh_wdat_ready"), point, cycle, flush_acks));
+      end
+      if (d2d_rx_credit && (release_cycle < 0 || cycle < release_cycle + 256)) begin
+        fail($sformatf("d2d_rx_credit high %s of cycle %0d, during the tag sweep after the release of rst_n",
+                       point, cycle));
       end
     end
-    if (!rst_n && cycle >= reset_cycle + CFG_RESET_GRACE) begin
-      if (axi_awready || axi_wready || axi_arready) begin
-        fail("AXI ready high while rst_n is asserted");
-      end
+
+    // Configuration reset
+    cfg_asserted = !cfg_rst_n || cfg_fall_time > cfg_fall_handled;
+    asserted_cycle = cfg_fall_time > cfg_fall_handled ? cfg_fall_cycle : cfg_reset_cycle;
+    if ((!late && cfg_asserted_here) || (!cfg_released_once && cycle < CFG_POWER_UP_GRACE)) begin
+      cfg_asserted = 1'b0;
     end
-    if (rst_n && core_in_reset && release_cycle >= 0) begin
-      if (mesh_req_ready || mesh_wdat_ready || mesh_rsp_valid || mesh_ack_valid) begin
-        if (flush_acks < 8) begin
-          fail($sformatf("mesh output high before the flush finished (%0d FLUSH_ACKs)", flush_acks));
-        end
-      end
-    end
-    if (!cfg_rst_n && cycle >= cfg_reset_cycle + CFG_RESET_GRACE) begin
-      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
-        fail("AXI ready or valid high while cfg_rst_n is asserted");
+    if (cfg_asserted) begin
+      names = outputs_high(1'b0, 1'b1, 1'b1);
+      if (names != "") begin
+        fail($sformatf("%s high %s of cycle %0d, with cfg_rst_n asserted in cycle %0d", names, point, cycle,
+                       asserted_cycle));
       end
     end
   endfunction
@@ -1419,6 +1499,10 @@ module aphidel_hs_tb;
       fail($sformatf("%s %b and %s %b after cfg_clk edge %0d since the cfg_rst_n release, %s",
                      "axi_awready", axi_awready, "axi_arready", axi_arready, cfg_release_edges,
                      "but both must rise with the fourth edge and stay high until the first transfer"));
+    end
+    if (!expected && axi_wready) begin
+      fail($sformatf("axi_wready high after cfg_clk edge %0d since the cfg_rst_n release, before the fourth",
+                     cfg_release_edges));
     end
     if (expected && !cfg_release_rose) begin
       cfg_release_rose = 1'b1;
@@ -1457,18 +1541,19 @@ module aphidel_hs_tb;
       presented.id = free_id();
       id_busy[presented.id] = 1'b1;
     end
-    mesh_req_valid = (presented != null) && rst_n;
+    mesh_req_valid = (presented != null) && (rst_n || mesh_through_reset);
     if (presented != null) begin
       mesh_req_op = presented.op;
       mesh_req_addr = presented.addr;
       mesh_req_id = presented.id;
     end
-    request_fire = mesh_req_valid && mesh_req_ready;
+    // With rst_n asserted at this edge the readies fall at once, so nothing is taken
+    request_fire = mesh_req_valid && mesh_req_ready && rst_n;
 
     // Write data
     item = null;
     mesh_wdat_valid = 1'b0;
-    if (beat_queue.size() > 0 && rst_n && !beats_hold) begin
+    if (beat_queue.size() > 0 && (rst_n || mesh_through_reset) && !beats_hold) begin
       item = beat_queue[0];
       if (item.owner != null && item.last && item.owner.hold_second_beat && !item.stray) begin
         item = null;
@@ -1490,7 +1575,7 @@ module aphidel_hs_tb;
       mesh_wdat_last = item.last;
       mesh_wdat_data = item.data;
     end
-    beat_fire = mesh_wdat_valid && mesh_wdat_ready;
+    beat_fire = mesh_wdat_valid && mesh_wdat_ready && rst_n;
 
     // Response and acknowledge ready
     // A mesh may wait for valid before it raises ready
@@ -1513,12 +1598,12 @@ module aphidel_hs_tb;
         fail("mesh_ack changed before it was accepted");
       end
     end
-    rsp_pending_previous = mesh_rsp_valid && !mesh_rsp_ready;
+    rsp_pending_previous = mesh_rsp_valid && !mesh_rsp_ready && rst_n;
     rsp_id_previous = mesh_rsp_id;
     rsp_status_previous = mesh_rsp_status;
     rsp_beat_previous = mesh_rsp_beat;
     rsp_data_previous = mesh_rsp_data;
-    ack_pending_previous = mesh_ack_valid && !mesh_ack_ready;
+    ack_pending_previous = mesh_ack_valid && !mesh_ack_ready && rst_n;
     ack_id_previous = mesh_ack_id;
     ack_status_previous = mesh_ack_status;
 
@@ -1562,9 +1647,9 @@ module aphidel_hs_tb;
     bit tx_pulse;
 
     // Transmit side
-    // Before the first release, a flit within the reset grace comes from the slice's power-up
-    // state, ahead of the reset, and belongs to no request; check_reset_outputs judges later ones.
-    if (d2d_tx_valid && (released_once || cycle >= reset_cycle + RESET_GRACE)) begin
+    // A flit in the first cycles of power-up comes from the slice's state ahead of the reset.
+    // The controller is reset with rst_n, so it takes no flit in the cycle of an assertion.
+    if (d2d_tx_valid && !core_asserted_here && (released_once || cycle >= POWER_UP_GRACE)) begin
       receive_tx_flit(d2d_tx_flit);
     end
     tx_pulse = 1'b0;
@@ -1628,15 +1713,18 @@ module aphidel_hs_tb;
       return;
     end
 
-    if (!cfg_rst_n) begin
-      if (axi_write_active) begin
+    // The master is reset with the interface, however short the pulse, and starts a transfer
+    // at the earliest with the first cfg_clk edge after the release
+    if (!cfg_rst_n || axi_reset_seen || cfg_release_edges == 0) begin
+      if ((!cfg_rst_n || axi_reset_seen) && axi_write_active) begin
         axi_write_aborted = 1'b1;
         axi_write_active = 1'b0;
       end
-      if (axi_read_active) begin
+      if ((!cfg_rst_n || axi_reset_seen) && axi_read_active) begin
         axi_read_aborted = 1'b1;
         axi_read_active = 1'b0;
       end
+      axi_reset_seen = 1'b0;
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_bready = 1'b0;
@@ -1669,8 +1757,8 @@ module aphidel_hs_tb;
     axi_wdata = axi_write_data;
     axi_wstrb = axi_write_strobe;
     axi_bready = axi_write_active && axi_aw_done && axi_w_done && axi_b_wait == 0;
-    aw_fire = axi_awvalid && axi_awready;
-    w_fire = axi_wvalid && axi_wready;
+    aw_fire = axi_awvalid && axi_awready && rst_n;
+    w_fire = axi_wvalid && axi_wready && rst_n;
     b_fire = axi_bvalid && axi_bready;
     axi_b_pending_previous = axi_bvalid && !axi_bready;
     axi_bresp_previous = axi_bresp;
@@ -1701,7 +1789,7 @@ module aphidel_hs_tb;
     axi_arvalid = axi_read_active && !axi_ar_done && axi_ar_wait == 0;
     axi_araddr = axi_read_addr;
     axi_rready = axi_read_active && axi_ar_done && axi_r_wait == 0;
-    ar_fire = axi_arvalid && axi_arready;
+    ar_fire = axi_arvalid && axi_arready && rst_n;
     r_fire = axi_rvalid && axi_rready;
     axi_r_pending_previous = axi_rvalid && !axi_rready;
     axi_rdata_previous = axi_rdata;
@@ -1726,6 +1814,11 @@ module aphidel_hs_tb;
 
     // The ready signals may fall after the first transfer
     if (aw_fire || w_fire || ar_fire) begin
+      if (cfg_release_edges < 4) begin
+        fail($sformatf("AXI %s taken at cfg_clk edge %0d after the release of cfg_rst_n, before the fifth",
+                       either(ar_fire, "read address", either(aw_fire, "write address", "write data")),
+                       cfg_release_edges + 1));
+      end
       cfg_release_watch = 1'b0;
     end
   endfunction
@@ -1741,32 +1834,82 @@ module aphidel_hs_tb;
     end
   end
 
+  // Reset edges at any time, with the cycle that they fall in. Between a rising and the next
+  // falling edge the cycle count still holds the cycle before.
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_cycle = clk ? cycle + 1 : cycle;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_cycle = clk ? cycle + 1 : cycle;
+  end
+
+  always @(negedge cfg_rst_n) begin
+    cfg_fall_time = $realtime;
+    cfg_fall_cycle = clk ? cycle + 1 : cycle;
+  end
+
+  // Resets driven at a falling edge, ahead of every agent
+  function automatic void drive_resets();
+    core_asserted_here = 1'b0;
+    cfg_asserted_here = 1'b0;
+    if (cycle == core_assert_at && rst_n) begin
+      rst_n = 1'b0;
+      core_asserted_here = 1'b1;
+      core_fall_time = $realtime;
+      core_fall_cycle = cycle;
+    end
+    if (cycle == core_release_at && !rst_n) begin
+      rst_n = 1'b1;
+      core_rise_cycle = cycle;
+    end
+    if (cycle == cfg_assert_at && cfg_rst_n) begin
+      cfg_rst_n = 1'b0;
+      cfg_asserted_here = 1'b1;
+      cfg_fall_time = $realtime;
+      cfg_fall_cycle = cycle;
+    end
+    if (cycle == cfg_release_at && !cfg_rst_n) begin
+      cfg_rst_n = 1'b1;
+      cfg_release_edges = 0;
+    end
+  endfunction
+
   // Every agent works on the falling edge, where the outputs are settled. The inputs
   // driven here are sampled at the next rising edge, so each handshake is booked in
   // the cycle in which it happens.
   always @(negedge clk) begin
     cycle++;
+    drive_resets();
 
-    // Resets
+    // Resets, including pulses that began and ended since the last falling edge
     if (reset_pulse) begin
       // A pulse that no reset stage samples, checked by its own case
-    end else if (!rst_n && !core_in_reset) begin
-      core_reset_asserted();
-    end else if (!rst_n && core_in_reset && release_cycle >= 0) begin
-      core_reset_asserted();
-    end else if (rst_n && core_in_reset && release_cycle < 0) begin
-      core_reset_released();
+      core_fall_handled = core_fall_time;
+    end else begin
+      if (core_fall_time > core_fall_handled || (!rst_n && !core_in_reset)) begin
+        core_fall_handled = core_fall_time;
+        core_reset_asserted();
+      end
+      if (rst_n && core_in_reset && release_cycle < 0) begin
+        core_reset_released();
+      end
     end
-    if (!cfg_rst_n && !cfg_in_reset) begin
+    if (cfg_fall_time > cfg_fall_handled || (!cfg_rst_n && !cfg_in_reset)) begin
+      cfg_fall_handled = cfg_fall_time;
       cfg_in_reset = 1'b1;
-      cfg_reset_cycle = cycle;
-    end else if (cfg_rst_n && cfg_in_reset) begin
+      cfg_reset_cycle = cfg_fall_time >= 0.0 ? cfg_fall_cycle : cycle;
+      axi_reset_seen = 1'b1;
+    end
+    if (cfg_rst_n && cfg_in_reset) begin
       cfg_in_reset = 1'b0;
+      cfg_released_once = 1'b1;
       cfg_release_watch = rst_n && !core_in_reset;
       cfg_release_rose = 1'b0;
     end
     if (!reset_pulse) begin
-      check_reset_outputs();
+      check_reset_outputs(1'b0);
     end
     check_cfg_release();
     track_ready();
@@ -1803,6 +1946,17 @@ module aphidel_hs_tb;
     if (cycle - last_progress > STALL_LIMIT && !core_in_reset &&
         (outstanding.size() > 0 || pending_requests.size() > 0 || presented != null)) begin
       fail($sformatf("no progress for %0d cycles with %0d requests in flight", STALL_LIMIT, outstanding.size()));
+    end
+  end
+
+  // Second look at the outputs, after an assertion at the falling edge has acted and well
+  // before the next rising edge
+  always @(negedge clk) begin
+    // verilator lint_off ZERODLY
+    #(period_ns * 0.25);
+    // verilator lint_on ZERODLY
+    if (!reset_pulse) begin
+      check_reset_outputs(1'b1);
     end
   end
 
@@ -1930,6 +2084,23 @@ module aphidel_hs_tb;
     rst_n = 1'b1;
     wait_ready();
     $display("slice ready %0d cycles after rst_n was released", ready_cycle - release_cycle);
+    check_config();
+  endtask
+
+  // Power-on with the controller's first transmit credits right after the release at a falling edge
+  task automatic power_on_credits(int credits, int first);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tx_credit_budget = credits;
+    tx_grant_delay = first;
+    tx_credit_hold = 1'b1;
+    step(10);
+    core_release_at = cycle + 1;
+    cfg_release_at = cycle + 1;
+    wait (cycle >= core_release_at);
+    check_credits_used(credits, first, 1'b1);
+    $display("slice ready %0d cycles after rst_n was released", ready_cycle - release_cycle);
+    wait_idle();
     check_config();
   endtask
 
@@ -2318,7 +2489,7 @@ module aphidel_hs_tb;
     int dropped;
     slice_id = 3'd3;
     set_round_trip(60, 60);
-    power_on();
+    power_on_credits(8, 2);
     build_pool(2, 12, 6);
     random_traffic(400, 1);
     while (pending_requests.size() > 0 || presented != null) begin
@@ -2556,6 +2727,263 @@ module aphidel_hs_tb;
       end
     end
     expect_register(REG_DECODE_ERRORS, 32'hFFFF, 32'd3, "DECODE_ERRORS after the releases");
+  endtask
+
+  // Reset pulses driven from the next falling edge. A pulse of width 0 ends 0.3 periods after
+  // it, before the next rising edge.
+  task automatic pulse_core_reset(int width);
+    longint at;
+    at = cycle + 1;
+    core_assert_at = at;
+    core_release_at = width > 0 ? at + width : -1;
+    wait (cycle >= at);
+    if (width == 0) begin
+      skew(0.3);
+      rst_n = 1'b1;
+    end
+    wait (release_cycle >= 0);
+  endtask
+
+  task automatic pulse_cfg_reset(int width);
+    longint at;
+    at = cycle + 1;
+    cfg_assert_at = at;
+    cfg_release_at = width > 0 ? at + width : -1;
+    wait (cycle >= at);
+    if (width == 0) begin
+      skew(0.3);
+      cfg_rst_n = 1'b1;
+    end
+    wait (!cfg_in_reset);
+  endtask
+
+  function automatic string pulse_name(int width);
+    return width == 0 ? "a pulse without a rising edge" : $sformatf("a %0d-cycle pulse", width);
+  endfunction
+
+  // Transmit credits from the first cycles after a release of rst_n (cycle r). With returns held
+  // and commands waiting, the slice must send exactly one flit for each pulsed credit.
+  task automatic check_credits_used(int credits, int first, bit held);
+    string setting;
+    int flits;
+    int waiting;
+    setting = $sformatf("%0d transmit credits pulsed from cycle r+%0d%s", credits, first,
+                        either(held, " with returns held", ""));
+    while (!slice_ready && cycle < release_cycle + 600) begin
+      @(posedge clk);
+    end
+    if (!slice_ready) begin
+      fail($sformatf("slice not ready 600 cycles after the release of rst_n, %0d of 8 FLUSH flits sent on %s",
+                     flush_count, setting));
+    end
+    if (held) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(send_read(address_of(fresh_tag(), k, 'hE0 + k, k)));
+      end
+      step(100);
+      waiting = pending_requests.size() + int'(presented != null);
+      foreach (outstanding[id]) begin
+        if (!outstanding[id].decerr && !outstanding[id].commanded) begin
+          waiting++;
+        end
+      end
+      flits = int'(tx_flit_count - tx_flits_at_release);
+      if (trace) begin
+        $display("[%0d] %0d flits on %s, %0d requests waiting", cycle, flits, setting, waiting);
+      end
+      if (waiting == 0) begin
+        fail($sformatf("no request waiting for a command after %0d flits on %s", flits, setting));
+      end
+      if (flits != credits) begin
+        fail($sformatf("%0d flits on d2d_tx before the first credit return, on %s", flits, setting));
+      end
+      tx_credit_hold = 1'b0;
+    end
+    tx_credit_budget = 16;
+    tx_grant_delay = 8;
+  endtask
+
+  // Core resets of every width in full-rate traffic, each followed by early transmit credits
+  task automatic run_reset_credits();
+    int widths [5] = '{0, 1, 2, 1, 24};
+    int credits [5] = '{12, 1, 8, 2, 12};
+    int firsts [5] = '{1, 1, 2, 1, 1};
+    bit held [5] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    build_working_set(4);
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    step(200);
+    foreach (widths[k]) begin
+      tx_credit_budget = credits[k];
+      tx_grant_delay = firsts[k];
+      tx_credit_hold = held[k];
+      pulse_core_reset(widths[k]);
+      check_credits_used(credits[k], firsts[k], held[k]);
+      $display("%s: slice ready %0d cycles after the release", pulse_name(widths[k]), ready_cycle - release_cycle);
+      step(200);
+    end
+    background_on = 1'b0;
+    wait_idle();
+  endtask
+
+  // Core resets of every width in full-rate traffic, with the mesh presenting requests and beats
+  // throughout, an AXI read and write presented at the assertion, and DECODE_ERRORS not at its
+  // reset value before
+  logic [31:0] edge_read_value;
+
+  task automatic run_reset_edges();
+    int widths [5] = '{0, 1, 2, 3, 24};
+    mesh_request probes [3];
+    build_working_set(4);
+    mesh_through_reset = 1'b1;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    step(200);
+    foreach (widths[k]) begin
+      logic [1:0] inject;
+      inject = 2'(1 + k % 2);
+      for (int n = 0; n < 3; n++) begin
+        probes[n] = send_read(address_in_other_slice(working[n][k % 4][0]));
+      end
+      foreach (probes[n]) begin
+        wait_done(probes[n]);
+      end
+      step(4 + k);
+
+      fork
+        axi_read(REG_DECODE_ERRORS, edge_read_value);
+        axi_write(REG_ECC_INJECT, 32'(inject));
+        pulse_core_reset(widths[k]);
+      join
+      if (edge_read_value[15:0] != 16'd0) begin
+        fail($sformatf("DECODE_ERRORS reads %0d in the first AXI read after %s of rst_n, expected 0",
+                       edge_read_value[15:0], pulse_name(widths[k])));
+      end
+      expect_register(REG_ECC_INJECT, 32'h3, 32'(inject), "ECC_INJECT written first after rst_n");
+      axi_write(REG_ECC_INJECT, 32'h0);
+      if (slice_ready) begin
+        fail("slice ready before ECC_INJECT was cleared again");
+      end
+      while (!slice_ready && cycle < release_cycle + 600) begin
+        @(posedge clk);
+      end
+      if (!slice_ready) begin
+        fail($sformatf("slice not ready 600 cycles after %s of rst_n", pulse_name(widths[k])));
+      end
+      $display("%s: slice ready %0d cycles after the release", pulse_name(widths[k]), ready_cycle - release_cycle);
+      step(150);
+    end
+    background_on = 1'b0;
+    wait_idle();
+    mesh_through_reset = 1'b0;
+  endtask
+
+  // AXI transfers after a release of cfg_rst_n, bounded so that a lost transfer fails here
+  bit first_read_done;
+  bit first_write_done;
+
+  task automatic cfg_first_transfers(string after, logic [1:0] inject);
+    longint deadline;
+    int checked_before;
+    checked_before = cfg_releases_checked;
+    first_read_done = 1'b0;
+    first_write_done = 1'b0;
+    deadline = cycle + 80;
+    fork
+      begin
+        axi_read(REG_ID, edge_read_value);
+        first_read_done = !axi_read_aborted;
+      end
+      begin
+        axi_write(REG_ECC_INJECT, 32'(inject), 4'hF, 2, 0, 0);
+        first_write_done = !axi_write_aborted;
+      end
+    join_none
+    while (!(first_read_done && first_write_done) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!first_read_done || !first_write_done) begin
+      fail($sformatf("read of ID %s and write to ECC_INJECT %s within 80 cycles of %s (address %s, data %s)",
+                     either(first_read_done, "answered", "not answered"),
+                     either(first_write_done, "answered", "not answered"), after,
+                     either(axi_aw_done, "taken", "not taken"), either(axi_w_done, "taken", "not taken")));
+    end
+    if (edge_read_value != 32'h4148_5301) begin
+      fail($sformatf("read of ID after %s returned %08h", after, edge_read_value));
+    end
+    if (cfg_releases_checked != checked_before + 1) begin
+      fail($sformatf("AXI ready not checked against the fourth cfg_clk edge after %s", after));
+    end
+    expect_register(REG_ECC_INJECT, 32'h3, 32'(inject), "ECC_INJECT written first after cfg_rst_n");
+
+    first_write_done = 1'b0;
+    deadline = cycle + 40;
+    fork
+      begin
+        axi_write(REG_ECC_INJECT, 32'h0);
+        first_write_done = 1'b1;
+      end
+    join_none
+    while (!first_write_done && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!first_write_done) begin
+      fail($sformatf("second write to ECC_INJECT after %s not answered within 40 cycles", after));
+    end
+    expect_register(REG_ECC_INJECT, 32'h3, 32'h0, "ECC_INJECT written second after cfg_rst_n");
+  endtask
+
+  // Configuration resets of every width, against a master reset with the interface that starts
+  // a read and a write at once
+  task automatic run_cfg_reset_edges();
+    wait_idle();
+
+    // One cycle with no cfg_clk edge inside, then one with an edge
+    wait_cfg_edge();
+    pulse_cfg_reset(1);
+    cfg_first_transfers("a 1-cycle pulse of cfg_rst_n between cfg_clk edges", 2'd1);
+    wait_cfg_edge();
+    step(1);
+    pulse_cfg_reset(1);
+    cfg_first_transfers("a 1-cycle pulse of cfg_rst_n around a cfg_clk edge", 2'd2);
+
+    // No rising edge of clk, with read data waiting
+    fork
+      axi_read(REG_ID, background_value, 0, 40);
+    join_none
+    while (!axi_rvalid) begin
+      @(posedge clk);
+    end
+    wait_cfg_edge();
+    pulse_cfg_reset(0);
+    cfg_first_transfers("a pulse of cfg_rst_n without a rising edge", 2'd1);
+
+    // Two cycles around one cfg_clk edge, with a write response and read data waiting
+    fork
+      axi_write(REG_DECODE_ERRORS, 32'h0, 4'hF, 0, 0, 40);
+      axi_read(REG_STATUS, background_value, 0, 40);
+    join_none
+    while (!axi_bvalid || !axi_rvalid) begin
+      @(posedge clk);
+    end
+    wait_cfg_edge();
+    pulse_cfg_reset(2);
+    cfg_first_transfers("a 2-cycle pulse of cfg_rst_n with a response waiting", 2'd2);
+
+    // A long one, with the write data held back
+    fork
+      axi_write(REG_ECC_INJECT, 32'h1, 4'hF, 0, 60, 0);
+    join_none
+    while (!axi_aw_done) begin
+      @(posedge clk);
+    end
+    step(1);
+    pulse_cfg_reset(12);
+    cfg_first_transfers("a 12-cycle pulse of cfg_rst_n", 2'd1);
   endtask
 
   // Requests that meet on a line, sector, set or bank
@@ -3639,12 +4067,33 @@ module aphidel_hs_tb;
         run_latency();
       end
       "reset_core": begin
-        max_cycles = 15000;
+        max_cycles = 30000;
         run_reset_core();
+        run_reset_credits();
+        run_reset_edges();
       end
       "reset_cfg": begin
-        max_cycles = 10000;
+        max_cycles = 15000;
         run_reset_cfg();
+        run_cfg_reset_edges();
+      end
+      "reset_credits": begin
+        max_cycles = 15000;
+        slice_id = 3'd1;
+        power_on_credits(8, 2);
+        run_reset_credits();
+      end
+      "reset_edges": begin
+        max_cycles = 15000;
+        slice_id = 3'd4;
+        power_on();
+        run_reset_edges();
+      end
+      "cfg_reset_edges": begin
+        max_cycles = 10000;
+        slice_id = 3'd7;
+        power_on();
+        run_cfg_reset_edges();
       end
       "collide": begin
         max_cycles = 30000;
