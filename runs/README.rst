@@ -53,6 +53,10 @@ T23   aphidel_hs    whole sign-off   +15.1   0         -5.1      0        0     
 T23   aphidel_hs    signed off       +7.8    0         +1.1      0        0      10,914     ``t23-top-partition-hold.rst``
 P12E  tag_bank ECO  whole sign-off   +46.6   0         +10.6     0        0      --         ``kit-update-eco-partition.rst``
 T23E  aphidel_hs    ECO swap, failed --      --        --        --       1,208  --         ``kit-update-eco-top.rst``
+P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0      --         ``t24-top-reset-ports.rst``
+T24   aphidel_hs    place, stopped   -237.9  --        --        --       --     --         ``t24-top-reset-ports.rst``
+T25   aphidel_hs    hold stage       -587.4  -6,997    +1.8      0        --     --         ``t24-top-reset-ports.rst``
+T26   aphidel_hs    hold stage       -186.4  -6,604    +5.8      0        --     --         ``t24-top-reset-ports.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -141,3 +145,13 @@ signoff/tag_bank_eco.toml --record``, with the same figures. T23E is the
 top's ECO on the frozen T23: its third swap run, with the in-session retry
 of ``0b847f5``, ended with 1,208 violations after 64 passes and has no
 timing.
+The last P12 row is the partition rebuilt from an empty build folder on a
+new machine with the flow of ``cf42349`` (its RTL and layout scripts as at
+P12) and judged by a whole ``signoff run signoff/tag_bank.toml --record``
+with the testbench of ``cf42349``. T24 to T26 lay out the top with the
+reset-gated ports: T24 (the first form of ``49fa17e``) was stopped in
+placement repair, whose worst endpoint it gives; T25 (``e26144a``) and T26
+(``cf42349``) give the flow's figures after the hold stage's global routing,
+as T22's row does. T25's worst endpoint is ``test_mode`` to ``axi_awready``
+through the reset bypass, a path that both sign-off modes hold constant, and
+T25 was stopped in detailed routing.

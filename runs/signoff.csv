@@ -30,7 +30,7 @@ tag_bank,excepted_endpoints,0
 tag_bank,exceptions,2
 tag_bank,hold_slack_ns,0.009606
 tag_bank,period_ns,1
-tag_bank,power_mw,51.5291
+tag_bank,power_mw,51.5244
 tag_bank,setup_slack_ns,0.060389
 tag_bank,synth_cells,15404
 tag_bank,timed_endpoints,11784
