@@ -57,6 +57,7 @@ P12   tag_bank      whole sign-off   +60.4   0         +9.6      0        0     
 T24   aphidel_hs    place, stopped   -237.9  --        --        --       --     --         ``t24-top-reset-ports.rst``
 T25   aphidel_hs    hold stage       -587.4  -6,997    +1.8      0        --     --         ``t24-top-reset-ports.rst``
 T26   aphidel_hs    hold stage       -186.4  -6,604    +5.8      0        --     --         ``t24-top-reset-ports.rst``
+T26   aphidel_hs    signed off       +15.7   0         +3.3      0        0      10,889     ``t24-top-reset-ports.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -152,6 +153,7 @@ with the testbench of ``cf42349``. T24 to T26 lay out the top with the
 reset-gated ports: T24 (the first form of ``49fa17e``) was stopped in
 placement repair, whose worst endpoint it gives; T25 (``e26144a``) and T26
 (``cf42349``) give the flow's figures after the hold stage's global routing,
-as T22's row does. T25's worst endpoint is ``test_mode`` to ``axi_awready``
+as T22's row does, and T26's last row its whole ``signoff run --record``,
+which gave SIGNOFF PASS, with the router's count after its fifth pass. T25's worst endpoint is ``test_mode`` to ``axi_awready``
 through the reset bypass, a path that both sign-off modes hold constant, and
 T25 was stopped in detailed routing.

@@ -4,20 +4,20 @@ aphidel_hs,bench_forward_latency_cycles,8
 aphidel_hs,bench_mesh_to_d2d_lines_per_kcycle,500
 aphidel_hs,bench_requests_per_kcycle,1000
 aphidel_hs,bench_response_latency_cycles,3
-aphidel_hs,cell_area_um2,10913.8
+aphidel_hs,cell_area_um2,10888.7
 aphidel_hs,core_area_um2,167173
 aphidel_hs,die_area_um2,169280
 aphidel_hs,die_aspect,5
-aphidel_hs,excepted_endpoints,232
-aphidel_hs,exceptions,9
-aphidel_hs,hold_slack_ns,0.001092
-aphidel_hs,max_delays_ns,1
+aphidel_hs,excepted_endpoints,809
+aphidel_hs,exceptions,11
+aphidel_hs,hold_slack_ns,0.003319
+aphidel_hs,max_delays_ns,9.8
 aphidel_hs,period_ns,1
-aphidel_hs,power_mw,446.834
-aphidel_hs,setup_slack_ns,0.007799
-aphidel_hs,synth_cells,46869
-aphidel_hs,timed_endpoints,57862
-aphidel_hs,wire_length_um,796445
+aphidel_hs,power_mw,446.276
+aphidel_hs,setup_slack_ns,0.015731
+aphidel_hs,synth_cells,46586
+aphidel_hs,timed_endpoints,57872
+aphidel_hs,wire_length_um,787359
 tag_bank,bench_d2d_to_mesh_lines_per_kcycle,500
 tag_bank,bench_forward_latency_cycles,8
 tag_bank,bench_mesh_to_d2d_lines_per_kcycle,500

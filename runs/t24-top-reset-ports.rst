@@ -86,3 +86,58 @@ global-route parasitics, the worst path is the spine to ``u_bank7``'s
 ``req_set[0]`` at -87.8 ps. T23 stood at -79.2 ps at the same stage and met
 setup after routing and its routed repair. Detailed routing started 1 hour
 30 minutes after synthesis.
+
+Detailed routing took 1 hour 2 minutes on ten threads (peak 37.6 GB) and
+ended clean on its fifth pass (15,963, 1,983, 1,002, 11 and 0 violations).
+The routed repair read setup -31.6 ps at SS in the functional mode on the
+extracted parasitics, swapped 478 cells to a faster flavour and no cell for
+hold, and left the routing as it stood (setup +15.7 ps, hold +3.3 ps at FF).
+The whole run from synthesis to GDS took 2 hours 49 minutes.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/aphidel_hs.toml --record -j 10``, 43 minutes::
+
+    setup/func/SS  0.015731 ns, u_bank3/rsp_victim_tag[20] to u_result_merge.result_victim_tag[20]$_DFF_P_/D
+    hold/func/FF   0.003319 ns, u_mesh_ingress.g_slot[0].g_beat[0].stored[0]$_DFF_P_/QN to
+                   u_mesh_ingress.g_slot[6].g_beat[1].stored[32]$_DFF_P_/SI
+    port_skew/func/SS/clk 0.020515 ns (at most 0.05); 0 of 1364 port registers over
+    drop/VDD 1.7394 % (at most 2)
+    SIGNOFF PASS aphidel_hs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks on the same layout, two threads each, beside the sign-off run:
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+four-state                 670 cycles, no unknown control output
+scan shift                 32 chains, 2,357 bits checked, 0 wrong
+flat timing, func          SS setup +10.7 ps, hold +13.3 ps; FF hold +3.3 ps;
+                           75,239 endpoints, none untimed
+flat timing, shift         SS setup +88.9 ps, hold +13.3 ps; FF hold +3.3 ps;
+                           110,300 endpoints, none untimed
+floorplan                  17 checks, 0 failed
+SLVT                       3.4% of 60,341 cells
+summed IR drop             partition 3.88 mV + top 12.18 mV = 16.06 mV (2.55%)
+=========================  ==================================================
+
+The top's Liberty views, written from T26's final database with the views
+SDC of ``d74af34``, pass the hand-off's arc check at SS, TT and FF (1,384
+signal pins with their arcs, 28 unread inputs and 16 tied outputs without).
+``make handoff`` itself was not run, since it also waits for the kit-update
+ECO of the top.
+
+========================  ==================  ===============
+Figure                    T23 (RTL before)    T26
+========================  ==================  ===============
+setup at SS               +7.8 ps             +15.7 ps
+hold, worst corner        +1.1 ps             +3.3 ps
+port skew, clk            45.1 ps             20.5 ps
+top cell area             10,914 um2          10,889 um2
+power on the workload     446.8 mW            446.3 mW
+========================  ==================  ===============
+
+Not done on T26: the kit-update ECO of either level, and ``make signoff``
+as one command (its steps were run one by one on this build folder).
+
