@@ -182,6 +182,10 @@ ECO_SETTINGS_aphidel_hs = ECO_ROUTE_THREADS=10 ECO_SLEW_MARGIN=10 ECO_SETUP_MARG
 
 $(eval $(call eco_level,aphidel_hs))
 
+# The swap's 2,933 resized and 930 added cells are routed with the whole top from the guides
+# (eco/place_route.tcl, ECO_ROUTE_ALL).
+ECO_ARGS_aphidel_hs_swap = ECO_ROUTE_ALL=1
+
 ECO_RESULT_aphidel_hs_view = $(ECO_DIR)/aphidel_hs/reports/view_check.txt
 ECO_TARGETS_aphidel_hs_view = do-eco-view-check
 ECO_ARGS_aphidel_hs_view = ECO_VIEW_REFERENCE=$(CURDIR)/$(ECO_FROZEN_aphidel_hs) \

@@ -218,6 +218,22 @@ proc eco_place_route {before name} {
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${name}_congestion.rpt
 
+    # With ECO_ROUTE_ALL = 1 every signal and clock net loses its wires and is routed again from its
+    # guide, as the flow's detailed route does: the untouched nets keep the guides of the frozen
+    # layout, the touched ones get new ones above. On the top, routing only the 7,421 nets of the swap
+    # among the frozen wires never ended clean on T23 (DRT-1231 in the third pass, or 1,208 violations
+    # through 64 passes), while the flow's route of the whole top from its guides ended clean.
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"} {
+      set all {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        dict set all [$net getName] $net
+      }
+      eco_destroy_wires $all
+      dict set figures rerouted_all [dict size $all]
+      puts "ECO: every net routed again from its guide, [dict size $all] nets lost their wires"
+    }
+
     # The router gets its own thread count. Its memory hardly depends on it: on the partition it
     # peaked at 9.9 GB with four threads and 10.0 GB with two, however few nets were left to route.
     set_thread_count $::env(ECO_ROUTE_THREADS)
