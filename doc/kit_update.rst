@@ -184,6 +184,16 @@ stops on DRT-1231 adds the named nets to that file and fails, and
 most. A second route in the same session is no retry: it starts from the
 first one's state.
 
+On the top, routing only the changed nets among the standing wires never
+ended clean: the swap's nets in three runs on T23, and the 16 nets of the
+repair on T26, whose first run stopped on DRT-1231 in its second pass. Its
+swap and repair stages therefore set ``ECO_ROUTE_ALL = 1`` (``eco/eco.mk``):
+after the incremental global route every signal and clock net loses its
+wires and the whole top is routed again from its guides, the untouched nets
+from the layout's own and the touched ones from the new. That is the flow's
+own detailed route, which ends clean on the top; the cells stay where the
+ECO's placement put them.
+
 Repair
 ~~~~~~
 

@@ -182,9 +182,11 @@ ECO_SETTINGS_aphidel_hs = ECO_ROUTE_THREADS=10 ECO_SLEW_MARGIN=10 ECO_SETUP_MARG
 
 $(eval $(call eco_level,aphidel_hs))
 
-# The swap's 2,933 resized and 930 added cells are routed with the whole top from the guides
-# (eco/place_route.tcl, ECO_ROUTE_ALL).
+# The swap's resized and added cells, and the repair's, are routed with the whole top from the guides
+# (eco/place_route.tcl, ECO_ROUTE_ALL). On T26 the repair's reroute of its 16 nets alone stopped on
+# DRT-1231 in the router's second pass, on a scan enable net that it had not touched.
 ECO_ARGS_aphidel_hs_swap = ECO_ROUTE_ALL=1
+ECO_ARGS_aphidel_hs_repair += ECO_ROUTE_ALL=1
 
 ECO_RESULT_aphidel_hs_view = $(ECO_DIR)/aphidel_hs/reports/view_check.txt
 ECO_TARGETS_aphidel_hs_view = do-eco-view-check

@@ -47,7 +47,7 @@ tag_bank_eco,excepted_endpoints,0
 tag_bank_eco,exceptions,2
 tag_bank_eco,hold_slack_ns,0.010634
 tag_bank_eco,period_ns,1
-tag_bank_eco,power_mw,51.5969
+tag_bank_eco,power_mw,51.592
 tag_bank_eco,setup_slack_ns,0.046578
 tag_bank_eco,synth_cells,15404
 tag_bank_eco,timed_endpoints,11784
