@@ -9,6 +9,7 @@ ECO_LIBERTY_DIR = $(ECO_DIR)/liberty
 # files and the banned cells on the command line, where the platform lets them be replaced.
 eco_orfs = $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/orfs_targets.mk -f $(CURDIR)/eco/orfs_eco.mk \
+	-f $(CURDIR)/eco/orfs_retime.mk \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_THREADS_$(1)) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR)/$(1) \
@@ -188,6 +189,12 @@ $(eval $(call eco_level,aphidel_hs))
 ECO_ARGS_aphidel_hs_swap = ECO_ROUTE_ALL=1
 ECO_ARGS_aphidel_hs_repair += ECO_ROUTE_ALL=1
 
+# The whole reroute changes every wire that the repair timed (T26: setup from +5.6 ps to -31.3 ps at
+# SS), so the final stage first swaps flavours on the rerouted layout's failing setup paths
+# (eco/retime.tcl). The repair's own database is kept as 6_1_repaired.odb, which the final stage reads.
+ECO_TARGETS_aphidel_hs_repair = do-eco-repair do-eco-keep-repair
+ECO_RESULT_aphidel_hs_repair = $(ECO_DIR)/aphidel_hs/results/6_1_repaired.odb
+
 ECO_RESULT_aphidel_hs_view = $(ECO_DIR)/aphidel_hs/reports/view_check.txt
 ECO_TARGETS_aphidel_hs_view = do-eco-view-check
 ECO_ARGS_aphidel_hs_view = ECO_VIEW_REFERENCE=$(CURDIR)/$(ECO_FROZEN_aphidel_hs) \
@@ -202,7 +209,10 @@ $(addprefix $(ECO_PARTITION_VIEWS)/,tag_bank.lef tag_bank_SS.lib tag_bank_TT.lib
 
 # The GDS merge takes the partition's layout from its ECO.
 ECO_ARGS_aphidel_hs_final = ADDITIONAL_GDS=$(CURDIR)/$(ECO_DIR)/tag_bank/results/6_final.gds
-ECO_INPUTS_aphidel_hs_final += $(ECO_DIR)/tag_bank/results/6_final.gds flow/aphidel_hs/final.tcl
+ECO_TARGETS_aphidel_hs_final = do-eco-retime do-6_final.sdc do-6_report do-gds
+ECO_INPUTS_aphidel_hs_final += $(ECO_DIR)/tag_bank/results/6_final.gds flow/aphidel_hs/final.tcl \
+	eco/retime.tcl eco/orfs_retime.mk eco/extract.tcl flow/common/vt_swap.tcl constraints/aphidel_hs_func.sdc \
+	constraints/aphidel_hs.sdc
 
 $(foreach stage,view before swap repair final check,$(eval $(call eco_stage,aphidel_hs,$(stage))))
 
