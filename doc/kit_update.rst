@@ -106,8 +106,9 @@ before     extracts the frozen layout with the scaled rules and times it
 swap       replaces the banned cells and routes their nets again
 repair     mends slew, capacitance, setup and hold under the scaled wires,
            then places and routes what the repair changed
-final      ORFS's final report (extraction with the scaled rules),
-           netlist and GDS
+final      on the top, setup at SS mended by flavour swaps on the
+           rerouted repair (``eco/retime.tcl``); then ORFS's final
+           report (extraction with the scaled rules), netlist and GDS
 check      no banned cell, the macros as frozen, and timing at every
            corner in both modes against ``before``
 abstract   the partition's LEF and views, one corner a session, as the

@@ -216,10 +216,14 @@ ECO_INPUTS_aphidel_hs_final += $(ECO_DIR)/tag_bank/results/6_final.gds flow/aphi
 
 $(foreach stage,view before swap repair final check,$(eval $(call eco_stage,aphidel_hs,$(stage))))
 
-# Picture of the ECO's routed top, as the flow's do-image draws it (reports/aphidel_hs_6_final.png)
+# Picture of the ECO's routed top with the last router's violation markers, drawn as the frozen
+# top's (aphidel_hs-image-final): build/eco/aphidel_hs/aphidel_hs_final.png
 .PHONY: aphidel_hs-eco-image
 aphidel_hs-eco-image: aphidel_hs-eco-final
-	$(call eco_orfs,aphidel_hs) do-image IMAGE_STAGE=6_final IMAGE_ROUTING=1
+	$(call eco_orfs,aphidel_hs) run RUN_SCRIPT=$(CURDIR)/flow/aphidel_hs/image.tcl RUN_LOG_NAME_STEM=image_final \
+		IMAGE_DB=6_final IMAGE_DRC=$(CURDIR)/$(ECO_DIR)/aphidel_hs/reports/6_1_repair_drc.rpt
+	QT_QPA_PLATFORM=offscreen klayout -z -rd tsv=$(ECO_DIR)/aphidel_hs/objects/6_final.tsv \
+		-rd png=$(ECO_DIR)/aphidel_hs/aphidel_hs_final.png -r flow/aphidel_hs/image.py
 
 .PHONY: clean-eco
 clean-eco:

@@ -58,6 +58,9 @@ T24   aphidel_hs    place, stopped   -237.9  --        --        --       --    
 T25   aphidel_hs    hold stage       -587.4  -6,997    +1.8      0        --     --         ``t24-top-reset-ports.rst``
 T26   aphidel_hs    hold stage       -186.4  -6,604    +5.8      0        --     --         ``t24-top-reset-ports.rst``
 T26   aphidel_hs    signed off       +15.7   0         +3.3      0        0      10,889     ``t24-top-reset-ports.rst``
+P12E  tag_bank ECO  whole sign-off   +46.6   0         +10.6     0        0      --         ``kit-update-eco-t26.rst``
+T26E  aphidel_hs    ECO repair       -31.3   -98.2     +3.9      --       0      --         ``kit-update-eco-t26.rst``
+T26E  aphidel_hs    signed off       +5.1    0         +3.9      0        0      10,984     ``kit-update-eco-t26.rst``
 ===== ============= ================ ======= ========= ========= ======== ====== ========== ===============================
 
 P0 was made with the flow of commit ``7ec446f`` (the 200 x 86 um outline), P1
@@ -157,3 +160,13 @@ as T22's row does, and T26's last row its whole ``signoff run --record``,
 which gave SIGNOFF PASS, with the router's count after its fifth pass. T25's worst endpoint is ``test_mode`` to ``axi_awready``
 through the reset bypass, a path that both sign-off modes hold constant, and
 T25 was stopped in detailed routing.
+The last P12E row is the partition's ECO made again from an empty ECO folder
+on the frozen P12 rebuild with the flow of ``08fcc0c`` and judged by a whole
+``signoff run signoff/tag_bank_eco.toml --record`` with the testbench of
+``cf42349``. T26E is the top's ECO on the frozen T26 with the flow of
+``72b844b``, both routes of the whole top from its guides: its first row is
+the ``check`` stage's timing of the rerouted repair before the final stage's
+flavour swaps (setup at SS in the functional mode, TNS from sign-off's run
+on the same layout, hold at FF), and its last row the whole ``signoff run
+signoff/aphidel_hs_eco.toml --record`` on the final layout, with the
+router's count after its seventh pass.

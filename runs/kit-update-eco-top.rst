@@ -1,5 +1,9 @@
-Kit-update ECO of the top: on the frozen T23 (in progress)
-==========================================================
+Kit-update ECO of the top: on the frozen T23 (not routed)
+=========================================================
+
+The ECO of the top on T23 never routed. It was made on the frozen T26 as
+T26E, with both routing stages routing the whole top from its guides
+(``kit-update-eco-t26.rst``).
 
 The top's ECO runs through make (``make aphidel_hs-eco-check``) on the
 frozen copy of T23's final database (``build/eco/aphidel_hs/frozen``, made by

@@ -18,6 +18,25 @@ aphidel_hs,setup_slack_ns,0.015731
 aphidel_hs,synth_cells,46586
 aphidel_hs,timed_endpoints,57872
 aphidel_hs,wire_length_um,787359
+aphidel_hs_eco,bench_d2d_to_mesh_lines_per_kcycle,500
+aphidel_hs_eco,bench_forward_latency_cycles,8
+aphidel_hs_eco,bench_mesh_to_d2d_lines_per_kcycle,500
+aphidel_hs_eco,bench_requests_per_kcycle,1000
+aphidel_hs_eco,bench_response_latency_cycles,3
+aphidel_hs_eco,cell_area_um2,10984.1
+aphidel_hs_eco,core_area_um2,167173
+aphidel_hs_eco,die_area_um2,169280
+aphidel_hs_eco,die_aspect,5
+aphidel_hs_eco,excepted_endpoints,809
+aphidel_hs_eco,exceptions,11
+aphidel_hs_eco,hold_slack_ns,0.003859
+aphidel_hs_eco,max_delays_ns,9.8
+aphidel_hs_eco,period_ns,1
+aphidel_hs_eco,power_mw,447.449
+aphidel_hs_eco,setup_slack_ns,0.005133
+aphidel_hs_eco,synth_cells,46586
+aphidel_hs_eco,timed_endpoints,57872
+aphidel_hs_eco,wire_length_um,788170
 tag_bank,bench_d2d_to_mesh_lines_per_kcycle,500
 tag_bank,bench_forward_latency_cycles,8
 tag_bank,bench_mesh_to_d2d_lines_per_kcycle,500

@@ -1,4 +1,4 @@
-# Aphidel-HS top level after the kit-update ECO: sign-off configuration (draft, not yet run)
+# Aphidel-HS top level after the kit-update ECO: sign-off configuration
 include = "signoff/aphidel_hs.limits.toml"
 design = "designs/aphidel_hs.json"
 patience = 4
